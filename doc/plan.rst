@@ -215,7 +215,9 @@ chosen in this order:
    significant first, where ``W`` is the fewest bytes (at least one) that hold
    it.
 2. DELTA when ``L`` is 2 or more and the differences ``d[i] = v[i] - v[i-1]``
-   are all at least zero or all at most zero. The header is
+   are all at least zero, or all at most zero with ``d[1]`` below zero. A
+   reader takes the sign of every packed difference from ``d[1]``, so a group
+   that starts flat and then falls (5, 5, 3) is not a DELTA run. The header is
    ``0xC0 | (code << 1) | ((L-1) >> 8)`` and ``(L-1) & 0xFF``, followed by
    ``v[0]`` as an unsigned varint and ``d[1]`` as a zigzag varint. When all
    differences are equal the code is 0 and nothing follows. Otherwise

@@ -1,0 +1,71 @@
+Marowijne-NCS design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan against the
+requirements. Each finding below gives the failing case, its severity, the
+fix now in the specification, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+===== ========= ============================================== ============================================= ==============================
+ID    severity  failing case                                   fix                                           covered by
+===== ========= ============================================== ============================================= ==============================
+DR-1  serious   With blocks in level order, lane 0's windows   Depth-first framing: child blocks hold the    ``workload``, ``random``
+                fill, the third root block finds no window     children of one parent block, every           (blocks ending at every kind
+                and the input stops for good. A leaf block     descendant precedes the next block of its     of boundary, partial child
+                running past its parent block's end waits on   level, each list block carries its closing    blocks); ``malformed``
+                a parent block queued behind it.               offset, and any other order is the ``order``  (out-of-order block)
+                                                               error with a stated outcome.
+DR-2  serious   One parent range applied a cycle: alternating  Touching ranges merged, at most four a word,  ``dense_nulls`` (must hold one
+                null entries with one child each run at 0.41   sent as one message a word and applied in     beat a cycle), ``workload``
+                beats a cycle.                                 one cycle, decoded in stages of their own.
+DR-3  serious   A stripe shallower than the lane count: the    The compactor takes the drop messages of      ``random`` (depth 1 to 3
+                compactor waits on a lane that never sends, or lane ``D-1``, chosen by the depth that        stripe by stripe)
+                keeps the children of null roots.              travels with each message and descriptor.
+DR-4  serious   A lane left gated through ``rst_n`` keeps its  Reset forces every clock gate open. The gate  ``core_reset``, ``resets``
+                window flags and carry into the next stripe.   enable register and latch count in the
+                                                               minimum reset length of 8 cycles.
+DR-5  serious   A registered ``m_axis_tready`` with one output Two-entry skid buffer at the output.          ``workload``
+                register moves a beat every two cycles, so
+                leaf data halves the input rate.
+DR-6  moderate  A control reset or depth write in mid-stripe   Depth and column base are copied at the       ``control_reset``
+                changes a stripe in flight.                    stripe's first beat and travel with it.
+DR-7  moderate  One-cycle events and commands at the 2:1       Events counted and held in the ``clk``        ``registers``
+                boundary are lost or repeated.                 domain and read as levels. Commands cross as
+                                                               toggles.
+DR-8  moderate  Four lane rows of 46.8 um windows exceed the   Leaf windows in the middle band, three lane   floorplan run, ``floorplan_rules``
+                1.4:1 core height at 53%.                      rows only. The core height is checked
+                                                               against the macro stack.
+===== ========= ============================================== ============================================= ==============================
+
+Points passed to the specification without a fault: a 512-entry block carries
+its 513th offset as the closing offset, a stripe's first offset may be
+nonzero, an integer RLE v2 DELTA run has no 1-bit width (code 0 is a fixed
+delta), and the throughput figure of the workload allows no stall cycle.
+
+Second review
+-------------
+
+===== ========= ============================================== ============================================= ==============================
+ID    severity  failing case                                   fix                                           covered by
+===== ========= ============================================== ============================================= ==============================
+DR-9  serious   Raw leaf values had no store while the last    Two leaf windows of 64 x 256 in the          ``workload`` (a depth-1 block
+                lane decides their drops. A block whose only   compactor, ping-pong like the lanes'. They    whose children all belong to
+                children belong to its last entry stops the    add two ``fakeram7_64x256`` (20 macros) and   its last entry)
+                input for about 60 cycles in 132.              3,112 um2 to the floorplan.
+DR-10 serious   An empty range queue cannot tell "nothing      Each message carries the final index below    ``workload`` (entries 0 to 509
+                dropped" from "not yet decided": the           which every child is decided, and the         empty, 510 null with 8
+                compactor either keeps values that should go   consumer waits for it.                        children, 511 with 8)
+                or waits for ever on a block without nulls.
+DR-11 serious   Clearing lane state at a stripe end loses the  No common clear: an end descriptor goes to    ``workload`` (a stripe ending
+                next stripe's first block when it already      every level and an end message down each      on 512 empty lists, the next
+                fills the other window.                        lane, and each level restarts on its own      starting without a gap)
+                                                               end.
+DR-12 moderate  A control reset returns a command toggle to 0  While either reset is active the ``clk``      ``registers``, ``resets``
+                after an odd number of commands, so the        side loads its copy from the toggle and
+                ``clk`` side sees a command; a core reset      issues no command.
+                repeats the last command.
+===== ========= ============================================== ============================================= ==============================
