@@ -221,15 +221,17 @@ chosen in this order:
    ``0xC0 | (code << 1) | ((L-1) >> 8)`` and ``(L-1) & 0xFF``, followed by
    ``v[0]`` as an unsigned varint and ``d[1]`` as a zigzag varint. When all
    differences are equal the code is 0 and nothing follows. Otherwise
-   ``|d[2]|`` to ``|d[L-1]|`` follow, bit-packed at the width that holds the
-   largest of them, rounded up to a fixed width, and at least 2 bits, because
-   code 0 means a fixed delta.
+   ``|d[2]|`` to ``|d[L-1]|`` follow, bit-packed at the encoder width that
+   holds the largest of them, and at least 2 bits, because code 0 means a
+   fixed delta.
 3. DIRECT otherwise. The header is ``0x40 | (code << 1) | ((L-1) >> 8)`` and
-   ``(L-1) & 0xFF``, followed by all ``L`` values bit-packed at the fixed width
-   that holds the largest (at least 1 bit).
+   ``(L-1) & 0xFF``, followed by all ``L`` values bit-packed at the encoder
+   width that holds the largest (at least 1 bit).
 
-Fixed widths are 1 to 24, 26, 28, 30 and 32 bits, with codes 0 to 23, 24, 25,
-26 and 27. Bit-packing puts each value's most significant bit first and pads
+The encoder packs at 1, 2, 4, 8, 16, 24 or 32 bits only (codes 0, 1, 3, 7, 15,
+23 and 27), so that eight values always fill whole bytes and its packer needs
+seven shifts rather than the format's 28 widths. Any ORC reader takes these
+codes. Bit-packing puts each value's most significant bit first and pads
 the last byte with zeros. Varints hold 7 bits a byte, least significant
 first, with the top bit set on every byte but the last. A run takes at most
 68 bytes.

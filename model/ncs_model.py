@@ -21,6 +21,8 @@ COUNT = 0x8
 
 FIXED_WIDTHS = list(range(1, 25)) + [26, 28, 30, 32]
 DECODE_WIDTHS = FIXED_WIDTHS + [40, 48, 56, 64]
+# the encoder packs at whole bytes or powers of two only, to keep its packer small
+ENCODE_WIDTHS = [1, 2, 4, 8, 16, 24, 32]
 
 
 @dataclass
@@ -206,6 +208,13 @@ def closest_fixed_width(bits):
     raise ValueError("no fixed width holds %d bits" % bits)
 
 
+def encode_width(bits):
+    for width in ENCODE_WIDTHS:
+        if width >= bits:
+            return width
+    raise ValueError("no encoder width holds %d bits" % bits)
+
+
 def width_code(width):
     return DECODE_WIDTHS.index(width)
 
@@ -257,7 +266,7 @@ def encode_group(values):
     if count >= 2 and (rising or falling):
         tail = [abs(d) for d in deltas[1:]]
         fixed = all(d == deltas[0] for d in deltas)
-        width = 0 if fixed else closest_fixed_width(max(2, max(value_bits(d) for d in tail)))
+        width = 0 if fixed else encode_width(max(2, max(value_bits(d) for d in tail)))
         code = 0 if fixed else width_code(width)
         out = bytearray([0xC0 | (code << 1) | ((count - 1) >> 8), (count - 1) & 0xFF])
         out += varint(values[0])
@@ -266,7 +275,7 @@ def encode_group(values):
             out += bit_pack(tail, width)
         return bytes(out)
 
-    width = closest_fixed_width(max(value_bits(v) for v in values))
+    width = encode_width(max(value_bits(v) for v in values))
     out = bytearray([0x40 | (width_code(width) << 1) | ((count - 1) >> 8), (count - 1) & 0xFF])
     out += bit_pack(values, width)
     return bytes(out)
