@@ -1,5 +1,6 @@
 module ncs_skid_buffer #(
-    parameter WIDTH = 32
+    parameter WIDTH      = 32,
+    parameter CLEAR_DATA = 0
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -34,8 +35,11 @@ module ncs_skid_buffer #(
         end
     end
 
+    // at a block port the data is cleared by reset, so that no output is unknown after it
     always @(posedge clk) begin
-        if (!out_valid || take) begin
+        if (reset && (CLEAR_DATA != 0)) begin
+            out_data <= {WIDTH{1'b0}};
+        end else if (!out_valid || take) begin
             if (spare_valid) begin
                 out_data <= spare_data;
             end else if (accept) begin
