@@ -3,7 +3,10 @@ module ncs_drop_decoder (
     input  wire         reset,
     input  wire         parent_valid,
     output wire         parent_ready,
+    // the depth field is not needed here, so only bits 291:0 are queued
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [294:0] parent_message,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire         word_valid,
     output wire         word_ready,
     input  wire [31:0]  word_base,
@@ -16,10 +19,6 @@ module ncs_drop_decoder (
     output wire         idle
 );
 
-    // the depth field is not needed here, so only bits 291:0 are queued
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [2:0]   message_depth = parent_message[294:292];
-    /* verilator lint_on UNUSEDSIGNAL */
     wire         message_valid;
     wire         message_take;
     wire [291:0] message;

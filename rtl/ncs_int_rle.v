@@ -223,43 +223,36 @@ module ncs_int_rle (
         end
     end
 
-    // above[b] is set when the widest value needs more than b bits
-    reg [32:0] above;
-    always @(*) begin
-        above[32] = 1'b0;
-        for (index = 31; index >= 0; index = index - 1) begin
-            above[index] = above[index+1] | value_union[index];
-        end
-    end
+    wire least_two = choice_kind == KIND_DELTA;
+    wire above_1   = value_union[1];
+    wire above_2   = |value_union[3:2];
+    wire above_4   = |value_union[7:4];
+    wire above_8   = |value_union[15:8];
+    wire above_16  = |value_union[23:16];
+    wire above_24  = |value_union[31:24];
 
-    wire [27:0] width_select;
-    wire [5:0]  width;
-    wire        least_two = choice_kind == KIND_DELTA;
-
-    assign width_select[0] = !least_two && !above[1];
-    assign width_select[1] = least_two ? !above[2] : (above[1] && !above[2]);
-    generate
-        for (lane = 2; lane < 24; lane = lane + 1) begin : narrow_width
-            assign width_select[lane] = above[lane] && !above[lane+1];
-        end
-        for (lane = 24; lane < 28; lane = lane + 1) begin : wide_width
-            assign width_select[lane] = above[2*lane-24] && !above[2*lane-22];
-        end
-    endgenerate
+    // one-hot over the widths 1, 2, 4, 8, 16, 24 and 32
+    wire [6:0] width_select;
+    assign width_select[6] = above_24;
+    assign width_select[5] = !above_24 && above_16;
+    assign width_select[4] = !above_24 && !above_16 && above_8;
+    assign width_select[3] = !above_24 && !above_16 && !above_8 && above_4;
+    assign width_select[2] = !above_24 && !above_16 && !above_8 && !above_4 && above_2;
+    assign width_select[1] = !(|width_select[6:2]) && (above_1 || least_two);
+    assign width_select[0] = !(|width_select[6:2]) && !above_1 && !least_two;
 
     reg [4:0] code;
-    reg [5:0] width_value;
     always @(*) begin
-        code        = 5'd0;
-        width_value = 6'd0;
-        for (index = 0; index < 28; index = index + 1) begin
-            if (width_select[index]) begin
-                code        = code | index[4:0];
-                width_value = width_value | ((index < 24) ? index[5:0] + 6'd1 : 2 * index[5:0] - 6'd22);
-            end
-        end
+        case (1'b1)
+            width_select[6]: code = 5'd27;
+            width_select[5]: code = 5'd23;
+            width_select[4]: code = 5'd15;
+            width_select[3]: code = 5'd7;
+            width_select[2]: code = 5'd3;
+            width_select[1]: code = 5'd1;
+            default:         code = 5'd0;
+        endcase
     end
-    assign width = width_value;
 
     // varints of v[0] and zigzag(d[1])
     wire [32:0] zigzag = {choice_first[31:0] ^ {32{choice_first[32]}}, choice_first[32]};
@@ -313,15 +306,22 @@ module ncs_int_rle (
         end
     end
 
+    // packed bytes, in one piece up to 8 bits wide and per half of 8 values above
+    wire [4:0] half_packed = choice_packed >= 5'd8 ? 5'd8 : choice_packed;
+    wire [4:0] rest_packed = choice_packed >= 5'd8 ? choice_packed - 5'd8 : 5'd0;
+    wire [5:0] unit_bytes  = width_select[6] ? 6'd4 : (width_select[5] ? 6'd3 : 6'd2);
+    wire [8:0] narrow_bits = choice_packed * ({4'd0, width_select[3], width_select[2], width_select[1], width_select[0]});
+    wire [5:0] packed_first = (|width_select[6:4]) ? half_packed * unit_bytes : narrow_bits[8:3] + {5'd0, |narrow_bits[2:0]};
+    wire [5:0] packed_second = (|width_select[6:4]) ? rest_packed * unit_bytes : 6'd0;
+
     reg         header_valid;
     reg [511:0] header_values;
-    reg [27:0]  header_select;
-    reg [5:0]   header_width;
-    reg [4:0]   header_packed;
+    reg [6:0]   header_select;
     reg [95:0]  header_prefix;
     reg [3:0]   header_prefix_length;
+    reg [5:0]   header_first;
+    reg [5:0]   header_second;
     reg         header_end;
-    reg         header_half;
     wire        header_ready;
 
     assign choice_ready = !header_valid || header_ready;
@@ -338,134 +338,111 @@ module ncs_int_rle (
         if (choice_valid && choice_ready) begin
             header_values        <= choice_values;
             header_select        <= width_select;
-            header_width         <= width;
-            header_packed        <= choice_packed;
             header_prefix        <= prefix;
             header_prefix_length <= prefix_length;
+            header_first         <= packed_first;
+            header_second        <= packed_second;
             header_end           <= choice_end;
         end
     end
 
-    // bit packing, eight values a cycle
+    // header transfer, then the packed bytes in pieces of up to 16
+    // step 0 sends the header, 1 and 2 the first half, 3 and 4 the second half
 
-    reg         chunk_valid;
-    reg [351:0] chunk_bytes;
-    reg [3:0]   chunk_prefix;
-    reg [5:0]   chunk_length;
-    reg         chunk_end;
-    wire        chunk_ready;
+    reg [2:0] step;
 
-    wire         last_half   = header_half || header_packed <= 5'd8;
-    wire         form_chunk  = header_valid && chunk_ready;
-    assign       header_ready = !header_valid || (chunk_ready && last_half);
+    wire       wide       = |header_select[6:4];
+    wire       second     = step[2] || step == 3'd3;
+    wire       upper      = step == 3'd2 || step == 3'd4;
+    wire [5:0] half_bytes = second ? header_second : header_first;
+    wire [4:0] rest_bytes = half_bytes[4:0] - 5'd16;
+    wire [4:0] piece      = upper ? rest_bytes : (half_bytes > 6'd16 ? 5'd16 : half_bytes[4:0]);
+
+    reg [2:0] step_next;
+    always @(*) begin
+        step_next = 3'd0;
+        case (step)
+            3'd0: step_next = header_first != 6'd0 ? 3'd1 : 3'd0;
+            3'd1: step_next = header_first > 6'd16 ? 3'd2 : (header_second != 6'd0 ? 3'd3 : 3'd0);
+            3'd2: step_next = header_second != 6'd0 ? 3'd3 : 3'd0;
+            3'd3: step_next = header_second > 6'd16 ? 3'd4 : 3'd0;
+            default: step_next = 3'd0;
+        endcase
+    end
+
+    wire send = header_valid && (!out_valid || out_ready);
+    assign header_ready = send && step_next == 3'd0;
 
     always @(posedge clk) begin
         if (reset) begin
-            header_half <= 1'b0;
-        end else if (form_chunk) begin
-            header_half <= !last_half;
+            step <= 3'd0;
+        end else if (send) begin
+            step <= step_next;
         end
     end
 
-    wire [255:0] half_values = header_half ? header_values[511:256] : header_values[255:0];
-
-    wire [255:0] width_layout [0:27];
-    generate
-        for (lane = 0; lane < 28; lane = lane + 1) begin : width_option
-            localparam integer WIDTH = (lane < 24) ? lane + 1 : 2 * lane - 22;
-            genvar position;
-            for (position = 0; position < 8; position = position + 1) begin : value_field
-                assign width_layout[lane][255 - position*WIDTH -: WIDTH] = half_values[32*position +: WIDTH];
-            end
-            if (WIDTH < 32) begin : padding
-                assign width_layout[lane][255 - 8*WIDTH : 0] = {(256 - 8*WIDTH){1'b0}};
-            end
-        end
-    endgenerate
-
-    reg [255:0] packed_bits;
+    // bit packing with the first value in the most significant place
+    reg [127:0] narrow_bits_packed;
     always @(*) begin
-        packed_bits = 256'd0;
-        for (index = 0; index < 28; index = index + 1) begin
-            packed_bits = packed_bits | (width_layout[index] & {256{header_select[index]}});
+        narrow_bits_packed = 128'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            narrow_bits_packed[127 - index] = narrow_bits_packed[127 - index]
+                                              | (header_select[0] && header_values[32*index]);
+            narrow_bits_packed[127 - 2*index -: 2] = narrow_bits_packed[127 - 2*index -: 2]
+                                                     | ({2{header_select[1]}} & header_values[32*index +: 2]);
+            narrow_bits_packed[127 - 4*index -: 4] = narrow_bits_packed[127 - 4*index -: 4]
+                                                     | ({4{header_select[2]}} & header_values[32*index +: 4]);
+            narrow_bits_packed[127 - 8*index -: 8] = narrow_bits_packed[127 - 8*index -: 8]
+                                                     | ({8{header_select[3]}} & header_values[32*index +: 8]);
         end
     end
+
+    wire [255:0] half_values = second ? header_values[511:256] : header_values[255:0];
+
+    reg [255:0] wide_bits_packed;
+    always @(*) begin
+        wide_bits_packed = 256'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            wide_bits_packed[255 - 16*index -: 16] = wide_bits_packed[255 - 16*index -: 16]
+                                                     | ({16{header_select[4]}} & half_values[32*index +: 16]);
+            wide_bits_packed[255 - 24*index -: 24] = wide_bits_packed[255 - 24*index -: 24]
+                                                     | ({24{header_select[5]}} & half_values[32*index +: 24]);
+            wide_bits_packed[255 - 32*index -: 32] = wide_bits_packed[255 - 32*index -: 32]
+                                                     | ({32{header_select[6]}} & half_values[32*index +: 32]);
+        end
+    end
+
+    wire [127:0] packed_piece = wide ? (upper ? wide_bits_packed[127:0] : wide_bits_packed[255:128]) : narrow_bits_packed;
 
     // first byte of the stream in the low bits
-    reg [255:0] packed_bytes;
+    reg [127:0] piece_bytes;
     always @(*) begin
-        for (index = 0; index < 32; index = index + 1) begin
-            packed_bytes[8*index +: 8] = packed_bits[255 - 8*index -: 8];
+        for (index = 0; index < 16; index = index + 1) begin
+            piece_bytes[8*index +: 8] = packed_piece[127 - 8*index -: 8];
         end
     end
 
-    wire [3:0] second_count = header_packed[3:0] - 4'd8;
-    wire [3:0] half_count   = header_half ? second_count : (header_packed >= 5'd8 ? 4'd8 : header_packed[3:0]);
-    wire [8:0] half_bits    = half_count * header_width;
-    wire [5:0] half_length  = half_bits[8:3] + {5'd0, |half_bits[2:0]};
-    wire [3:0] lead_length  = header_half ? 4'd0 : header_prefix_length;
-
-    // the prefix is placed against the packed bytes, so it ends at byte 11
-    wire [95:0] lead_bytes  = header_prefix << {4'd12 - lead_length, 3'd0};
+    reg [127:0] out_data;
+    assign out_bytes = out_data;
 
     always @(posedge clk) begin
         if (reset) begin
-            chunk_valid <= 1'b0;
-        end else if (chunk_ready) begin
-            chunk_valid <= header_valid;
+            out_valid <= 1'b0;
+            out_end   <= 1'b0;
+        end else if (!out_valid || out_ready) begin
+            out_valid <= header_valid;
+            out_end   <= header_valid && header_end && step_next == 3'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (form_chunk) begin
-            chunk_bytes  <= {packed_bytes, header_half ? 96'd0 : lead_bytes};
-            chunk_prefix <= lead_length;
-            chunk_length <= {2'b0, lead_length} + half_length;
-            chunk_end    <= header_end && last_half;
-        end
-    end
-
-    // output accumulator
-
-    reg [479:0] store;
-    reg [5:0]   store_fill;
-    reg         store_flush;
-
-    assign out_bytes = store[127:0];
-
-    wire drain = out_valid && out_ready;
-
-    // an append always lands at fill mod 16: without a drain fill is below 16, with one it is below 32
-    wire append = chunk_valid && !store_flush && (!store_fill[5] && (!store_fill[4] || drain));
-    assign chunk_ready = !chunk_valid || append;
-
-    wire [4:0]   shift  = {1'b0, store_fill[3:0]} + {1'b0, chunk_prefix};
-    wire [479:0] placed = {chunk_bytes, 128'd0} >> {5'd28 - shift, 3'd0};
-
-    wire [479:0] kept       = drain ? {128'd0, store[479:128]} : store;
-    wire [5:0]   kept_fill  = drain ? (store_fill[5:4] == 2'd0 ? 6'd0 : store_fill - 6'd16) : store_fill;
-    wire [5:0]   fill_after = kept_fill + (append ? chunk_length : 6'd0);
-    wire         flush_after = (store_flush && !(drain && out_end)) || (append && chunk_end);
-
-    always @(posedge clk) begin
-        if (reset) begin
-            store       <= 480'd0;
-            store_fill  <= 6'd0;
-            store_flush <= 1'b0;
-            out_valid   <= 1'b0;
-            out_count   <= 5'd0;
-            out_end     <= 1'b0;
-        end else begin
-            store       <= append ? kept | placed : kept;
-            store_fill  <= fill_after;
-            store_flush <= flush_after;
-            out_valid   <= fill_after >= 6'd16 || flush_after;
-            out_count   <= fill_after >= 6'd16 ? 5'd16 : fill_after[4:0];
-            out_end     <= flush_after && fill_after <= 6'd16;
+        if (send) begin
+            out_data  <= step == 3'd0 ? {32'd0, header_prefix} : piece_bytes;
+            out_count <= step == 3'd0 ? {1'b0, header_prefix_length} : piece;
         end
     end
 
     assign idle = fill == 4'd0 && !flush && !group_valid && !delta_valid && !choice_valid && !header_valid
-                  && !chunk_valid && store_fill == 6'd0 && !store_flush;
+                  && !out_valid;
 
 endmodule

@@ -1,6 +1,9 @@
 module ncs_lane #(
     parameter LEVEL = 0,
+    // kept so that every unit takes the same parameters
+    /* verilator lint_off UNUSEDPARAM */
     parameter LANES = 3
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -16,7 +19,10 @@ module ncs_lane #(
     input  wire         descriptor_end,
     input  wire         descriptor_window,
     input  wire [9:0]   descriptor_count,
+    // the origin is read from word 0 of the stripe's first block instead
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  descriptor_first,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0]  descriptor_closing,
     input  wire [2:0]   descriptor_depth,
     input  wire         parent_valid,
@@ -37,16 +43,6 @@ module ncs_lane #(
     output wire         length_end,
     output wire         idle
 );
-
-    // LANES only keeps the parameter list the same for every unit. The origin
-    // is taken from word 0 of the stripe's first block, which holds the same
-    // offset as descriptor_first.
-    /* verilator lint_off UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDPARAM */
-    localparam LANE_COUNT = LANES;
-    wire [31:0] first_offset = descriptor_first;
-    /* verilator lint_on UNUSEDPARAM */
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // validity flops
     reg [511:0] validity_a;
@@ -89,13 +85,13 @@ module ncs_lane #(
     reg [31:0]  token_closing;
     reg         token_window;
 
-    wire [1:0] word_queued;
+    wire [2:0] word_queued;
     wire       word_pop;
 
-    // Reads are issued against the word queue as it will stand after this edge,
-    // so the queue can be two deep and still take one word a cycle.
-    wire [2:0] queued = {1'b0, word_queued} + {2'b00, token_valid};
-    wire slot_free = (queued < 3'd2) || ((queued == 3'd2) && word_pop);
+    // Reads are issued against the word queue as it will stand after this
+    // edge. Four entries cover the four cycles from a read to its drop mask.
+    wire [2:0] queued = word_queued + {2'b00, token_valid};
+    wire slot_free = (queued < 3'd4) || ((queued == 3'd4) && word_pop);
 
     wire at_last      = (read_address == last_address);
     wire read_issue   = active && slot_free;
@@ -227,7 +223,7 @@ module ncs_lane #(
 
     ncs_fifo #(
         .WIDTH (WORD_BITS),
-        .DEPTH (2)
+        .DEPTH (4)
     ) u_words (
         .clk       (clk),
         .reset     (reset),
@@ -527,8 +523,8 @@ module ncs_lane #(
             wire       mask_end;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            // at most four requests are open, one for each word between the
-            // read and the join, so this queue never fills
+            // A request waits here only while the decoder holds an older one,
+            // and reads stop at five open words, so this queue never fills.
             ncs_fifo #(
                 .WIDTH (37),
                 .DEPTH (4)

@@ -147,8 +147,8 @@ module ncs_packer #(
             reg        finished;
             reg  [7:0] read_count;
 
-            // end_words and chunks*8 only differ in the low byte, because the
-            // words left in a stripe never exceed the region
+            // the words left in a stripe never exceed the region, so the low
+            // byte of the end record's count is enough
             wire [7:0] available = written_all[8*p +: 8] - claimed;
             wire [7:0] remaining = end_words_low[8*p +: 8] - {chunks, 3'b000};
             wire       last_now  = end_valid_all[p] && (remaining <= 8'd8);
@@ -293,28 +293,28 @@ module ncs_packer #(
     reg [5:0]              last_bytes;
     reg [15:0]             issue_dest;
 
-    reg                    stage_r_push;
-    reg                    stage_r_last;
-    reg [5:0]              stage_r_keep;
-    reg [15:0]             stage_r_dest;
-    reg                    stage_r_data;
-    reg                    stage_r_half;
+    reg                    request_push;
+    reg                    request_last;
+    reg [5:0]              request_keep;
+    reg [15:0]             request_dest;
+    reg                    request_data;
+    reg                    request_half;
 
-    reg                    stage_b_push;
-    reg                    stage_b_read;
-    reg                    stage_b_last;
-    reg [5:0]              stage_b_keep;
-    reg [15:0]             stage_b_dest;
-    reg                    stage_b_data;
-    reg                    stage_b_half;
+    reg                    bank_push;
+    reg                    bank_read;
+    reg                    bank_last;
+    reg [5:0]              bank_keep;
+    reg [15:0]             bank_dest;
+    reg                    bank_data;
+    reg                    bank_half;
 
-    reg                    stage_d_push;
-    reg                    stage_d_read;
-    reg                    stage_d_last;
-    reg [5:0]              stage_d_keep;
-    reg [15:0]             stage_d_dest;
-    reg                    stage_d_data;
-    reg                    stage_d_half;
+    reg                    arrived_push;
+    reg                    arrived_read;
+    reg                    arrived_last;
+    reg [5:0]              arrived_keep;
+    reg [15:0]             arrived_dest;
+    reg                    arrived_data;
+    reg                    arrived_half;
 
     wire [2:0] beats_held;
     wire       beats_pop;
@@ -322,8 +322,9 @@ module ncs_packer #(
     wire       beat_push_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // a beat is issued only when the beat FIFO will have a place for it on arrival
-    wire [2:0] beats_owed = beats_held + stage_r_push + stage_b_push + stage_d_push;
+    // three reads can be in flight, so a beat is issued only when the beat
+    // FIFO will still have a place for it on arrival
+    wire [2:0] beats_owed = beats_held + request_push + bank_push + arrived_push;
     wire       credit     = beats_owed < (beats_pop ? 3'd5 : 3'd4);
 
     wire has_word  = (words_left != 4'd0);
@@ -369,11 +370,11 @@ module ncs_packer #(
         if (reset) begin
             side_read    <= 1'b0;
             data_read    <= 1'b0;
-            stage_r_push <= 1'b0;
+            request_push <= 1'b0;
         end else begin
             side_read    <= issue && has_word && !issue_data;
             data_read    <= issue && has_word && issue_data;
-            stage_r_push <= issue && push_slot;
+            request_push <= issue && push_slot;
         end
     end
 
@@ -382,11 +383,11 @@ module ncs_packer #(
             side_address <= {issue_stream[INDEX_BITS-1:0], pointer[REGION_BITS-1:0]};
             data_address <= pointer[6:0];
             read_stream  <= issue_stream;
-            stage_r_last <= last_slot;
-            stage_r_keep <= (last_slot && issue_final) ? last_bytes : 6'd32;
-            stage_r_dest <= issue_dest;
-            stage_r_data <= issue_data;
-            stage_r_half <= half;
+            request_last <= last_slot;
+            request_keep <= (last_slot && issue_final) ? last_bytes : 6'd32;
+            request_dest <= issue_dest;
+            request_data <= issue_data;
+            request_half <= half;
         end
     end
 
@@ -394,29 +395,29 @@ module ncs_packer #(
 
     always @(posedge clk) begin
         if (reset) begin
-            stage_b_push <= 1'b0;
-            stage_b_read <= 1'b0;
-            stage_d_push <= 1'b0;
-            stage_d_read <= 1'b0;
+            bank_push <= 1'b0;
+            bank_read <= 1'b0;
+            arrived_push <= 1'b0;
+            arrived_read <= 1'b0;
         end else begin
-            stage_b_push <= stage_r_push;
-            stage_b_read <= read_issued;
-            stage_d_push <= stage_b_push;
-            stage_d_read <= stage_b_read;
+            bank_push <= request_push;
+            bank_read <= read_issued;
+            arrived_push <= bank_push;
+            arrived_read <= bank_read;
         end
     end
 
     always @(posedge clk) begin
-        stage_b_last <= stage_r_last;
-        stage_b_keep <= stage_r_keep;
-        stage_b_dest <= stage_r_dest;
-        stage_b_data <= stage_r_data;
-        stage_b_half <= stage_r_half;
-        stage_d_last <= stage_b_last;
-        stage_d_keep <= stage_b_keep;
-        stage_d_dest <= stage_b_dest;
-        stage_d_data <= stage_b_data;
-        stage_d_half <= stage_b_half;
+        bank_last <= request_last;
+        bank_keep <= request_keep;
+        bank_dest <= request_dest;
+        bank_data <= request_data;
+        bank_half <= request_half;
+        arrived_last <= bank_last;
+        arrived_keep <= bank_keep;
+        arrived_dest <= bank_dest;
+        arrived_data <= bank_data;
+        arrived_half <= bank_half;
     end
 
     // beat assembly, two side words to a beat
@@ -424,22 +425,22 @@ module ncs_packer #(
     reg [127:0] low_word;
 
     always @(posedge clk) begin
-        if (stage_d_read && !stage_d_data && !stage_d_half) begin
+        if (arrived_read && !arrived_data && !arrived_half) begin
             low_word <= side_data;
         end
     end
 
-    wire [127:0] side_high = stage_d_half ? side_data : 128'b0;
-    wire [127:0] side_low  = stage_d_half ? low_word : side_data;
-    wire [255:0] beat      = !stage_d_read ? 256'b0 : (stage_d_data ? data_data : {side_high, side_low});
+    wire [127:0] side_high = arrived_half ? side_data : 128'b0;
+    wire [127:0] side_low  = arrived_half ? low_word : side_data;
+    wire [255:0] beat      = !arrived_read ? 256'b0 : (arrived_data ? data_data : {side_high, side_low});
 
     // beat FIFO and output
 
-    wire         head_beat_valid;
-    wire [255:0] head_data;
-    wire [5:0]   head_keep;
-    wire [15:0]  head_dest;
-    wire         head_last;
+    wire         queued_valid;
+    wire [255:0] queued_data;
+    wire [5:0]   queued_keep;
+    wire [15:0]  queued_dest;
+    wire         queued_last;
     wire         output_ready;
 
     ncs_fifo #(
@@ -448,40 +449,41 @@ module ncs_packer #(
     ) beat_queue (
         .clk      (clk),
         .reset    (reset),
-        .in_valid (stage_d_push),
+        .in_valid (arrived_push),
         .in_ready (beat_push_ready),
-        .in_data  ({beat, stage_d_keep, stage_d_dest, stage_d_last}),
-        .out_valid(head_beat_valid),
+        .in_data  ({beat, arrived_keep, arrived_dest, arrived_last}),
+        .out_valid(queued_valid),
         .out_ready(output_ready),
-        .out_data ({head_data, head_keep, head_dest, head_last}),
+        .out_data ({queued_data, queued_keep, queued_dest, queued_last}),
         .count    (beats_held)
     );
 
-    assign beats_pop = head_beat_valid && output_ready;
+    assign beats_pop = queued_valid && output_ready;
 
-    wire [31:0] head_tkeep;
+    wire [31:0] queued_tkeep;
     genvar k;
     generate
         for (k = 0; k < 32; k = k + 1) begin : keep_bits
-            assign head_tkeep[k] = (head_keep > k);
+            assign queued_tkeep[k] = (queued_keep > k);
         end
     endgenerate
 
     ncs_skid_buffer #(
-        .WIDTH(305)
+        .WIDTH      (305),
+        .CLEAR_DATA (1)
     ) output_buffer (
         .clk      (clk),
         .reset    (reset),
-        .in_valid (head_beat_valid),
+        .in_valid (queued_valid),
         .in_ready (output_ready),
-        .in_data  ({head_data, head_tkeep, head_dest, head_last}),
+        .in_data  ({queued_data, queued_tkeep, queued_dest, queued_last}),
         .out_valid(m_axis_tvalid),
         .out_ready(m_axis_tready),
         .out_data ({m_axis_tdata, m_axis_tkeep, m_axis_tdest, m_axis_tlast})
     );
 
-    assign idle = !head_valid && !slot_valid && !busy && !read_issued && !stage_r_push
-                  && !stage_b_read && !stage_b_push && !stage_d_read && !stage_d_push
+    assign idle = !head_valid && !slot_valid && !busy && !read_issued && !request_push
+                  && !bank_read && !bank_push && !arrived_read && !arrived_push
                   && (beats_held == 3'd0) && !m_axis_tvalid;
 
 endmodule

@@ -78,10 +78,11 @@ module ncs_side_writer #(
             wire [247:0] remaining_bytes = granted ? {128'b0, held[247:128]} : held;
             wire [4:0]   kept            = granted ? (fill[4] ? {1'b0, fill[3:0]} : 5'd0) : fill;
 
-            // append behind the kept bytes; ready guarantees kept < 16 on a transfer
+            // append behind the kept bytes. on a transfer they number fill mod 16,
+            // so the shifter is steered by the fill register and not by the late grant
 
-            wire [247:0] placed    = {120'b0, in_bytes[128*s +: 128]} << {kept[3:0], 3'b000};
-            wire [30:0]  old_byte  = (31'b1 << kept) - 1'b1;
+            wire [247:0] placed    = {120'b0, in_bytes[128*s +: 128]} << {fill[3:0], 3'b000};
+            wire [30:0]  old_byte  = (31'b1 << fill[3:0]) - 1'b1;
             wire [247:0] merged;
 
             for (b = 0; b < 31; b = b + 1) begin : merge
