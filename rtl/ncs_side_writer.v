@@ -30,93 +30,161 @@ module ncs_side_writer #(
     localparam REGION_BITS  = 7 - INDEX_BITS;
     localparam REGION_WORDS = 1 << REGION_BITS;
 
-    reg  [STREAMS-1:0] grant;
-    reg  [STREAMS-1:0] priority_mask;
+    reg  [STREAMS-1:0] offer;
+    reg  [STREAMS-1:0] offer_mask;
+    reg  [STREAMS-1:0] flush;
 
-    wire [STREAMS-1:0] request;
+    wire [STREAMS-1:0] take   = in_valid & offer;
+    wire [STREAMS-1:0] source = offer | flush;
+    wire [STREAMS-1:0] candidate;
+    wire [STREAMS-1:0] spill;
+    wire [STREAMS-1:0] writes;
     wire [STREAMS-1:0] busy;
-    wire [STREAMS*128-1:0]        word_bus;
+    wire [STREAMS*128-1:0]         partial_bus;
+    wire [STREAMS*4-1:0]           fill_bus;
     wire [STREAMS*REGION_BITS-1:0] pointer_bus;
 
-    // round-robin choice of the next word, one cycle ahead of the write
+    // selected stream
 
-    wire [STREAMS-1:0] upper      = request & priority_mask;
-    wire [STREAMS-1:0] pool       = (|upper) ? upper : request;
-    wire [STREAMS-1:0] grant_next = pool & (~pool + 1'b1);
+    reg  [127:0]           take_bytes;
+    reg  [4:0]             take_count;
+    reg  [127:0]           held_bytes;
+    reg  [3:0]             held_fill;
+    reg  [REGION_BITS-1:0] pointer_select;
+    reg  [INDEX_BITS-1:0]  index_select;
+    integer i;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            grant         <= {STREAMS{1'b0}};
-            priority_mask <= {STREAMS{1'b0}};
-        end else begin
-            grant <= grant_next;
-            if (|grant_next) begin
-                priority_mask <= ~((grant_next << 1) - 1'b1);
+    always @(*) begin
+        take_bytes     = 128'b0;
+        take_count     = 5'd0;
+        held_bytes     = 128'b0;
+        held_fill      = 4'd0;
+        pointer_select = {REGION_BITS{1'b0}};
+        index_select   = {INDEX_BITS{1'b0}};
+        for (i = 0; i < STREAMS; i = i + 1) begin
+            if (offer[i]) begin
+                take_bytes = take_bytes | in_bytes[128*i +: 128];
+                take_count = take_count | in_count[5*i +: 5];
+            end
+            if (source[i]) begin
+                held_bytes     = held_bytes | partial_bus[128*i +: 128];
+                held_fill      = held_fill | fill_bus[4*i +: 4];
+                pointer_select = pointer_select | pointer_bus[REGION_BITS*i +: REGION_BITS];
+                index_select   = index_select | i[INDEX_BITS-1:0];
             end
         end
     end
 
+    // new bytes behind the held ones
+
+    wire [127:0] rotate_1 = held_fill[0] ? {take_bytes[119:0], take_bytes[127:120]} : take_bytes;
+    wire [127:0] rotate_2 = held_fill[1] ? {rotate_1[111:0], rotate_1[127:112]} : rotate_1;
+    wire [127:0] rotate_4 = held_fill[2] ? {rotate_2[95:0], rotate_2[127:96]} : rotate_2;
+    wire [127:0] placed   = held_fill[3] ? {rotate_4[63:0], rotate_4[127:64]} : rotate_4;
+
+    wire [15:0]  count_ones  = take_count[4] ? 16'hffff : (16'd1 << take_count[3:0]) - 1'b1;
+    wire [31:0]  count_moved = {16'b0, count_ones} << held_fill;
+    wire [15:0]  byte_enable = count_moved[15:0] | count_moved[31:16];
+    wire [15:0]  held_enable = (16'd1 << held_fill) - 1'b1;
+
+    wire         word_write = |writes;
+    reg  [127:0] word;
+
+    always @(*) begin
+        for (i = 0; i < 16; i = i + 1) begin
+            if (held_enable[i]) begin
+                word[8*i +: 8] = held_bytes[8*i +: 8];
+            end else if (byte_enable[i]) begin
+                word[8*i +: 8] = placed[8*i +: 8];
+            end else begin
+                word[8*i +: 8] = 8'd0;
+            end
+        end
+    end
+
+    // an end transfer that spills past a word leaves a rest. it is written in
+    // a flush cycle of its own, and no stream is offered for that cycle.
+
+    wire [STREAMS-1:0] flush_next = take & spill;
+
+    // in_ready is the offer register and never depends on in_valid. a stream
+    // taken this cycle is offered again in case it keeps sending, so that a
+    // lone stream gets every cycle.
+
+    wire [STREAMS-1:0] offer_upper = candidate & offer_mask;
+    wire [STREAMS-1:0] offer_pool  = (|offer_upper) ? offer_upper : candidate;
+    wire [STREAMS-1:0] offer_next  = (|flush_next) ? {STREAMS{1'b0}} : offer_pool & (~offer_pool + 1'b1);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            offer      <= {STREAMS{1'b0}};
+            offer_mask <= {STREAMS{1'b0}};
+            flush      <= {STREAMS{1'b0}};
+        end else begin
+            offer <= offer_next;
+            flush <= flush_next;
+            if (|offer_next) begin
+                offer_mask <= ~((offer_next << 1) - 1'b1);
+            end
+        end
+    end
+
+    assign in_ready = offer;
+
     genvar s;
-    genvar b;
     generate
         for (s = 0; s < STREAMS; s = s + 1) begin : stream
 
-            reg  [247:0] held;
-            reg  [4:0]   fill;
+            reg  [127:0] partial;
+            reg  [3:0]   fill;
             reg          ending;
-            reg          ready;
             reg  [7:0]   written;
             reg  [31:0]  stripe_words;
             reg  [4:0]   last_bytes;
+            integer      b;
 
-            wire         granted = grant[s];
-            wire         accept  = in_valid[s] && ready;
-            wire [4:0]   count   = in_count[5*s +: 5];
-
-            // drop the word being written
-
-            wire [247:0] remaining_bytes = granted ? {128'b0, held[247:128]} : held;
-            wire [4:0]   kept            = granted ? (fill[4] ? {1'b0, fill[3:0]} : 5'd0) : fill;
-
-            // append behind the kept bytes. on a transfer they number fill mod 16,
-            // so the shifter is steered by the fill register and not by the late grant
-
-            wire [247:0] placed    = {120'b0, in_bytes[128*s +: 128]} << {fill[3:0], 3'b000};
-            wire [30:0]  old_byte  = (31'b1 << fill[3:0]) - 1'b1;
-            wire [247:0] merged;
-
-            for (b = 0; b < 31; b = b + 1) begin : merge
-                assign merged[8*b +: 8] = old_byte[b] ? remaining_bytes[8*b +: 8] : placed[8*b +: 8];
-            end
-
-            wire [4:0]   fill_next   = kept + (accept ? count : 5'd0);
-            wire         push        = ending && (fill == 5'd0);
+            wire         push        = ending && (fill == 4'd0);
             wire         push_ready;
-            wire         ending_next = (ending && !(push && push_ready)) || (accept && in_end[s]);
+            wire         ending_next = (ending && !(push && push_ready)) || (take[s] && in_end[s]);
 
-            // room after any write already granted
+            // word complete or stream end
+
+            wire [4:0]   sum       = {1'b0, fill} + in_count[5*s +: 5];
+            wire         rest_word = in_end[s] && (sum[3:0] != 4'd0);
+            wire         last_word = in_end[s] && (sum != 5'd0);
+            wire [4:0]   length    = flush[s] ? {1'b0, fill} : (sum[4] ? 5'd16 : sum);
+
+            assign spill[s]  = sum[4] && rest_word;
+            assign writes[s] = (take[s] && (sum[4] || last_word)) || flush[s];
+
+            // a stream taken this cycle is offered again only with room for
+            // this word and two more, because its next transfer is not yet seen.
 
             wire [7:0]   occupancy = written - words_read[8*s +: 8];
-            wire         room      = (occupancy < REGION_WORDS - 1) || ((occupancy == REGION_WORDS - 1) && !granted);
+            wire         room      = take[s] ? (occupancy <= REGION_WORDS - 3) :
+                                     spill[s] ? (occupancy <= REGION_WORDS - 2) :
+                                     (sum[4] || rest_word) ? (occupancy <= REGION_WORDS - 1) : 1'b1;
 
-            assign request[s] = room && (fill_next[4] || (ending_next && (fill_next != 5'd0)));
+            assign candidate[s] = in_valid[s] && !ending_next && room;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    fill         <= 5'd0;
+                    fill         <= 4'd0;
                     ending       <= 1'b0;
-                    ready        <= 1'b0;
                     written      <= 8'd0;
                     stripe_words <= 32'd0;
                     last_bytes   <= 5'd0;
                 end else begin
-                    fill   <= fill_next;
                     ending <= ending_next;
-                    ready  <= !ending_next && (!fill_next[4] || grant_next[s]);
-                    if (granted) begin
+                    if (take[s]) begin
+                        fill <= (in_end[s] && !sum[4]) ? 4'd0 : sum[3:0];
+                    end else if (flush[s]) begin
+                        fill <= 4'd0;
+                    end
+                    if (writes[s]) begin
                         written      <= written + 1'b1;
                         stripe_words <= stripe_words + 1'b1;
-                        last_bytes   <= fill[4] ? 5'd16 : fill;
+                        last_bytes   <= length;
                     end else if (push && push_ready) begin
                         stripe_words <= 32'd0;
                         last_bytes   <= 5'd0;
@@ -125,26 +193,19 @@ module ncs_side_writer #(
             end
 
             always @(posedge clk) begin
-                if (accept) begin
-                    held <= merged;
-                end else if (granted) begin
-                    held <= remaining_bytes;
+                for (b = 0; b < 16; b = b + 1) begin
+                    if (take[s] && byte_enable[b]) begin
+                        partial[8*b +: 8] <= placed[8*b +: 8];
+                    end
                 end
             end
 
-            // zero the bytes past the fill so the last word goes out padded
+            assign partial_bus[128*s +: 128]                 = partial;
+            assign fill_bus[4*s +: 4]                        = fill;
+            assign pointer_bus[REGION_BITS*s +: REGION_BITS] = written[REGION_BITS-1:0];
 
-            wire [127:0] padded;
-            for (b = 0; b < 16; b = b + 1) begin : pad
-                assign padded[8*b +: 8] = (fill > b) ? held[8*b +: 8] : 8'd0;
-            end
-
-            assign word_bus[128*s +: 128]                 = granted ? padded : 128'b0;
-            assign pointer_bus[REGION_BITS*s +: REGION_BITS] = granted ? written[REGION_BITS-1:0] : {REGION_BITS{1'b0}};
-
-            assign in_ready[s]             = ready;
             assign words_written[8*s +: 8] = written;
-            assign busy[s]                 = (fill != 5'd0) || ending;
+            assign busy[s]                 = (fill != 4'd0) || ending;
 
             // end record
 
@@ -172,39 +233,21 @@ module ncs_side_writer #(
 
     // buffer write port
 
-    reg  [127:0]            word_select;
-    reg  [REGION_BITS-1:0]  pointer_select;
-    reg  [INDEX_BITS-1:0]   index_select;
-    integer i;
-
-    always @(*) begin
-        word_select    = 128'b0;
-        pointer_select = {REGION_BITS{1'b0}};
-        index_select   = {INDEX_BITS{1'b0}};
-        for (i = 0; i < STREAMS; i = i + 1) begin
-            word_select    = word_select | word_bus[128*i +: 128];
-            pointer_select = pointer_select | pointer_bus[REGION_BITS*i +: REGION_BITS];
-            if (grant[i]) begin
-                index_select = index_select | i[INDEX_BITS-1:0];
-            end
-        end
-    end
-
     always @(posedge clk) begin
         if (reset) begin
             buffer_write <= 1'b0;
         end else begin
-            buffer_write <= |grant;
+            buffer_write <= word_write;
         end
     end
 
     always @(posedge clk) begin
-        if (|grant) begin
+        if (word_write) begin
             buffer_address <= {index_select, pointer_select};
-            buffer_data    <= word_select;
+            buffer_data    <= word;
         end
     end
 
-    assign idle = !(|busy) && !(|grant) && !buffer_write && !(|end_valid);
+    assign idle = !(|busy) && !buffer_write && !(|end_valid);
 
 endmodule

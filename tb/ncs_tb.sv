@@ -3,7 +3,7 @@
 module ncs_tb;
 
   localparam int LANES = 3;
-  localparam int BIG = 32'h3fffffff;
+  localparam int NO_EDGE = 32'h3fffffff;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
@@ -207,15 +207,17 @@ module ncs_tb;
 
   // reset windows, in edges of each clock
   int core_fall = 0;
-  int core_rise = BIG;
+  int core_rise = NO_EDGE;
   int control_fall = 0;
-  int control_rise = BIG;
+  int control_rise = NO_EDGE;
 
   // stream counts
   int beats_accepted = 0;
   int first_beat_cycle = 0;
   int last_beat_cycle = 0;
   int output_beats = 0;
+  int stall_cycles = 0;
+  int first_stall_line = -1;
   bit output_forbidden = 0;
 
   // expected streams
@@ -314,7 +316,7 @@ module ncs_tb;
           end
         end
       end else if (word == "end") begin
-        check(stripe >= 0 && stripe_streams[stripe] == 2 * stripe_depth[stripe] + 2,
+        check(stripe >= 0 && stripe_streams[stripe] == streams && streams == 2 * stripe_depth[stripe] + 2,
               $sformatf("%s: stripe %0d lists %0d streams", path, stripe, stripe >= 0 ? stripe_streams[stripe] : 0));
         stripe = -1;
       end else begin
@@ -547,6 +549,12 @@ module ncs_tb;
       beats_accepted = beats_accepted + 1;
       last_beat_cycle = cycle;
     end
+    if (s_axis_tvalid && !s_axis_tready_q && beats_accepted > 0) begin
+      if (stall_cycles == 0) begin
+        first_stall_line = line_number;
+      end
+      stall_cycles = stall_cycles + 1;
+    end
 
     // output protocol
     if (output_stalled && !(cycle > core_fall && cycle <= core_rise + 3)) begin
@@ -637,7 +645,8 @@ module ncs_tb;
     port_busy = 0;
   endtask
 
-  function automatic logic [31:0] config_merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+  function automatic logic [31:0] config_merge(input logic [31:0] old, input logic [31:0] data,
+                                               input logic [3:0] strobe);
     logic [2:0] depth;
     logic [11:0] column;
     depth = old[2:0];
@@ -858,7 +867,7 @@ module ncs_tb;
     align(phase);
     rst_n = 0;
     core_fall = cycle;
-    core_rise = BIG;
+    core_rise = NO_EDGE;
     idle_cycles(8);
     rst_n = 1;
     core_rise = cycle;
@@ -876,7 +885,7 @@ module ncs_tb;
     align(phase);
     axil_rst_n = 0;
     control_fall = axil_cycle;
-    control_rise = BIG;
+    control_rise = NO_EDGE;
     idle_cycles(8);
     axil_rst_n = 1;
     control_rise = axil_cycle;
@@ -897,9 +906,9 @@ module ncs_tb;
     rst_n = 0;
     axil_rst_n = 0;
     core_fall = cycle;
-    core_rise = BIG;
+    core_rise = NO_EDGE;
     control_fall = axil_cycle;
-    control_rise = BIG;
+    control_rise = NO_EDGE;
     idle_cycles(8);
     rst_n = 1;
     axil_rst_n = 1;
@@ -1077,7 +1086,8 @@ module ncs_tb;
     cycles = last_beat_cycle - first_beat_cycle + 1;
     $display("FIGURE %s %0d.%03d", figure, beats_accepted / cycles, (beats_accepted % cycles) * 1000 / cycles);
     check(beats_accepted == cycles,
-          $sformatf("%0d beats accepted in %0d cycles, below one a cycle", beats_accepted, cycles));
+          $sformatf("%0d beats accepted in %0d cycles, below one a cycle (%0d stalled, first at line %0d)",
+                    beats_accepted, cycles, stall_cycles, first_stall_line + 2));
   endtask
 
   // idle
@@ -1395,7 +1405,6 @@ module ncs_tb;
   endtask
 
   task automatic check_traffic_pause();
-    logic [31:0] value;
     wait (paused);
     idle_cycles(20);
     check_read(STATUS_ADDRESS, 32'h1, OKAY, "stripe open");
@@ -1559,7 +1568,6 @@ module ncs_tb;
   task automatic test_resets_and_commands();
     logic [31:0] stripes;
     logic [31:0] beats;
-    logic [31:0] value;
 
     for (int phase = 0; phase < 2; phase++) begin
       if (clear_errors_sent % 2 == 0) begin
