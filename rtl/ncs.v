@@ -202,12 +202,12 @@ module ncs #(
 
     wire [LANES:0]         descriptor_valid;
     wire [LANES:0]         descriptor_ready;
-    wire                   descriptor_end;
-    wire                   descriptor_window;
-    wire [9:0]             descriptor_count;
-    wire [31:0]            descriptor_first;
-    wire [31:0]            descriptor_closing;
-    wire [2:0]             descriptor_depth;
+    wire [LANES:0]         descriptor_end;
+    wire [LANES:0]         descriptor_window;
+    wire [10*LANES+9:0]    descriptor_count;
+    wire [32*LANES+31:0]   descriptor_first;
+    wire [32*LANES+31:0]   descriptor_closing;
+    wire [3*LANES+2:0]     descriptor_depth;
     wire [2*LANES+1:0]     window_busy;
     wire [LANES:0]         window_write;
     wire                   write_window;
@@ -315,12 +315,12 @@ module ncs #(
                 .window_busy        (window_busy[2*k +: 2]),
                 .descriptor_valid   (descriptor_valid[k]),
                 .descriptor_ready   (descriptor_ready[k]),
-                .descriptor_end     (descriptor_end),
-                .descriptor_window  (descriptor_window),
-                .descriptor_count   (descriptor_count),
-                .descriptor_first   (descriptor_first),
-                .descriptor_closing (descriptor_closing),
-                .descriptor_depth   (descriptor_depth),
+                .descriptor_end     (descriptor_end[k]),
+                .descriptor_window  (descriptor_window[k]),
+                .descriptor_count   (descriptor_count[10*k +: 10]),
+                .descriptor_first   (descriptor_first[32*k +: 32]),
+                .descriptor_closing (descriptor_closing[32*k +: 32]),
+                .descriptor_depth   (descriptor_depth[3*k +: 3]),
                 .parent_valid       (parent_valid[k]),
                 .parent_ready       (parent_ready[k]),
                 .parent_message     (parent_message[MESSAGE_BITS*k +: MESSAGE_BITS]),
@@ -385,12 +385,12 @@ module ncs #(
         .window_busy        (window_busy[2*LANES +: 2]),
         .descriptor_valid   (descriptor_valid[LANES]),
         .descriptor_ready   (descriptor_ready[LANES]),
-        .descriptor_end     (descriptor_end),
-        .descriptor_window  (descriptor_window),
-        .descriptor_count   (descriptor_count),
-        .descriptor_first   (descriptor_first),
-        .descriptor_closing (descriptor_closing),
-        .descriptor_depth   (descriptor_depth),
+        .descriptor_end     (descriptor_end[LANES]),
+        .descriptor_window  (descriptor_window[LANES]),
+        .descriptor_count   (descriptor_count[10*LANES +: 10]),
+        .descriptor_first   (descriptor_first[32*LANES +: 32]),
+        .descriptor_closing (descriptor_closing[32*LANES +: 32]),
+        .descriptor_depth   (descriptor_depth[3*LANES +: 3]),
         .parent_valid       (compactor_parent_valid),
         .parent_ready       (compactor_parent_ready),
         .parent_message     (child_message),

@@ -22,14 +22,14 @@ module ncs_ingest #(
     output reg  [LANES:0]       validity_write,
     output reg                  validity_half,
     input  wire [2*LANES+1:0]   window_busy,
-    output reg  [LANES:0]       descriptor_valid,
+    output wire [LANES:0]       descriptor_valid,
     input  wire [LANES:0]       descriptor_ready,
-    output reg                  descriptor_end,
-    output reg                  descriptor_window,
-    output reg  [9:0]           descriptor_count,
-    output reg  [31:0]          descriptor_first,
-    output reg  [31:0]          descriptor_closing,
-    output reg  [2:0]           descriptor_depth,
+    output wire [LANES:0]       descriptor_end,
+    output wire [LANES:0]       descriptor_window,
+    output wire [10*LANES+9:0]  descriptor_count,
+    output wire [32*LANES+31:0] descriptor_first,
+    output wire [32*LANES+31:0] descriptor_closing,
+    output wire [3*LANES+2:0]   descriptor_depth,
     output reg  [LANES:0]       level_active,
     output reg                  stripe_open,
     output reg                  discarding,
@@ -40,7 +40,7 @@ module ncs_ingest #(
 
     localparam [2:0] LEAF = LANES;
     localparam QUEUE_DEPTH = 4;
-    localparam QUEUE_BITS = 1 + (LANES + 1) + 1 + 10 + 32 + 32 + 3;
+    localparam QUEUE_BITS = 1 + 1 + 10 + 32 + 32 + 3;
     localparam ENTRY_BITS = 1 + 3 + 12 + 1 + 4 + 32 + 256;
 
     localparam [1:0] SECTION_NONE     = 2'd0;
@@ -51,7 +51,7 @@ module ncs_ingest #(
     integer k;
     integer i;
 
-    // levels of a stripe: the lists below its depth and the leaf
+    // list levels below the depth, and the leaf
     function [LANES:0] stripe_levels;
         input [2:0] depth;
         integer level;
@@ -120,7 +120,7 @@ module ncs_ingest #(
     wire       entry_body     = (list_tag && entry_tag[2] && in_depth) || (entry_tag == 4'h9);
     wire [2:0] entry_level    = list_tag ? {1'b0, entry_tag[1:0]} : LEAF;
 
-    // words of the beat: the top set bit of tkeep gives the count
+    // word count from the top set bit of tkeep
     reg [3:0]  keep_words;
     reg [31:0] entry_closing;
 
@@ -269,7 +269,6 @@ module ncs_ingest #(
     reg [LANES:0]      next_window;
     reg [LANES:0]      accepted_window;
     reg [2*LANES+1:0]  pending;
-    reg [2*LANES+1:0]  window_free;
 
     // target window of the beat
     reg        target_window;
@@ -283,7 +282,7 @@ module ncs_ingest #(
         for (k = 0; k <= LANES; k = k + 1) begin
             if (d_level == k[2:0]) begin
                 target_window = next_window[k];
-                target_free   = window_free[2*k + next_window[k]];
+                target_free   = !window_busy[2*k + next_window[k]] && !pending[2*k + next_window[k]];
             end
         end
         closing_of_level = 32'd0;
@@ -297,15 +296,15 @@ module ncs_ingest #(
     end
 
     // stalls
-    wire       [2:0] queue_count;
+    wire             queue_room;
     reg              c_valid;
     reg              c_end;
     reg              c_block_last;
 
     wire       c_pushes      = c_valid && (c_end || c_block_last);
-    wire [2:0] queue_claimed = queue_count + {2'b00, c_pushes};
-    wire       queue_room    = (queue_claimed < QUEUE_DEPTH);
-    wire       stall_window  = !discarding && (d_validity || d_body) && !d_bad && !target_free;
+    // a beat right behind the stripe end is checked even while discarding is still high
+    wire       dropping      = discarding && !(c_valid && c_end);
+    wire       stall_window  = !dropping && (d_validity || d_body) && !d_bad && !target_free;
     wire       stall_queue   = (d_end || d_block_last) && !queue_room;
 
     assign d_advance = d_valid && !stall_window && !stall_queue;
@@ -439,14 +438,15 @@ module ncs_ingest #(
     // window and validity writes
     wire write_allowed = d_advance && !d_bad && !discarding_next;
 
-    always @(posedge clk) begin
-        for (k = 0; k <= LANES; k = k + 1) begin
+    always @(posedge clk) begin : write_enables
+        integer level;
+        for (level = 0; level <= LANES; level = level + 1) begin
             if (reset) begin
-                window_write[k]   <= 1'b0;
-                validity_write[k] <= 1'b0;
+                window_write[level]   <= 1'b0;
+                validity_write[level] <= 1'b0;
             end else begin
-                window_write[k]   <= write_allowed && d_body && !d_beat[6] && (d_level == k[2:0]);
-                validity_write[k] <= write_allowed && d_validity && (d_level == k[2:0]);
+                window_write[level]   <= write_allowed && d_body && !d_beat[6] && (d_level == level[2:0]);
+                validity_write[level] <= write_allowed && d_validity && (d_level == level[2:0]);
             end
         end
     end
@@ -461,46 +461,49 @@ module ncs_ingest #(
     // Windows are taken speculatively at the last beat in decode. A fault
     // rewinds the pointers to the accepted blocks, and every later beat of
     // the stripe is dropped.
-    always @(posedge clk) begin
+    always @(posedge clk) begin : window_pointers
+        integer level;
         if (reset) begin
             next_window     <= {(LANES + 1){1'b0}};
             accepted_window <= {(LANES + 1){1'b0}};
         end else begin
-            for (k = 0; k <= LANES; k = k + 1) begin
-                if (accept && (c_level == k[2:0])) begin
-                    accepted_window[k] <= !accepted_window[k];
+            for (level = 0; level <= LANES; level = level + 1) begin
+                if (accept && (c_level == level[2:0])) begin
+                    accepted_window[level] <= !accepted_window[level];
                 end
                 if (fault) begin
-                    next_window[k] <= accepted_window[k];
-                end else if (d_advance && d_block_last && !discarding_next && (d_level == k[2:0])) begin
-                    next_window[k] <= !next_window[k];
+                    next_window[level] <= accepted_window[level];
+                end else if (d_advance && d_block_last && !discarding_next && (d_level == level[2:0])) begin
+                    next_window[level] <= !next_window[level];
                 end
             end
         end
     end
 
     // block bookkeeping
-    always @(posedge clk) begin
+    always @(posedge clk) begin : block_state
+        integer level;
         if (reset || push_end) begin
             remaining_nonzero <= {LANES{1'b0}};
             has_closing       <= {LANES{1'b0}};
         end else if (accept) begin
-            for (k = 0; k < LANES; k = k + 1) begin
-                if (c_has_parent && (c_parent == k[2:0])) begin
-                    remaining_nonzero[k] <= !remaining_equal;
+            for (level = 0; level < LANES; level = level + 1) begin
+                if (c_has_parent && (c_parent == level[2:0])) begin
+                    remaining_nonzero[level] <= !remaining_equal;
                 end
-                if (c_list && (c_level == k[2:0])) begin
-                    remaining_nonzero[k] <= (c_closing != c_first);
-                    has_closing[k]       <= 1'b1;
+                if (c_list && (c_level == level[2:0])) begin
+                    remaining_nonzero[level] <= (c_closing != c_first);
+                    has_closing[level]       <= 1'b1;
                 end
             end
         end
     end
 
-    always @(posedge clk) begin
-        for (k = 0; k < LANES; k = k + 1) begin
-            if (accept && c_list && (c_level == k[2:0])) begin
-                level_closing[k] <= c_closing;
+    always @(posedge clk) begin : closings
+        integer level;
+        for (level = 0; level < LANES; level = level + 1) begin
+            if (accept && c_list && (c_level == level[2:0])) begin
+                level_closing[level] <= c_closing;
             end
         end
     end
@@ -535,12 +538,13 @@ module ncs_ingest #(
 
     // A count is read only after remaining_nonzero marks it set, so the
     // counts need no reset.
-    always @(posedge clk) begin
-        for (k = 0; k < LANES; k = k + 1) begin
-            if (a_valid && a_list && (a_level == k[2:0])) begin
-                remaining[k] <= a_closing - a_first;
-            end else if (a_valid && a_has_parent && (a_parent == k[2:0])) begin
-                remaining[k] <= remaining[k] - {22'd0, a_count};
+    always @(posedge clk) begin : child_counts
+        integer level;
+        for (level = 0; level < LANES; level = level + 1) begin
+            if (a_valid && a_list && (a_level == level[2:0])) begin
+                remaining[level] <= a_closing - a_first;
+            end else if (a_valid && a_has_parent && (a_parent == level[2:0])) begin
+                remaining[level] <= remaining[level] - {22'd0, a_count};
             end
         end
     end
@@ -556,80 +560,69 @@ module ncs_ingest #(
 
     wire [LANES:0] push_levels = push_end ? stripe_levels(c_depth) : accept_level;
 
-    wire                  queue_valid;
-    wire                  queue_pop;
-    wire [QUEUE_BITS-1:0] queue_head;
+    // one descriptor queue a level, so that a level waiting on its unit never holds up another
+    wire                  push = accept || push_end;
+    wire [QUEUE_BITS-1:0] push_data = {push_end, write_window, c_count, c_first, c_closing, c_depth};
+    wire [LANES:0]        push_into = push ? push_levels : {(LANES + 1){1'b0}};
+    wire [LANES:0]        claim_levels = c_end ? stripe_levels(c_depth) : accept_level;
+    wire [LANES:0]        level_room;
+    wire [LANES:0]        descriptor_taken = descriptor_valid & descriptor_ready;
+    wire [LANES:0]        end_taken        = descriptor_taken & descriptor_end;
+
     // room is claimed in decode, so a push never meets a full queue
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire                  queue_push_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
+    assign queue_room = (level_room == {(LANES + 1){1'b1}});
 
-    ncs_fifo #(
-        .WIDTH (QUEUE_BITS),
-        .DEPTH (QUEUE_DEPTH)
-    ) u_descriptors (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (accept || push_end),
-        .in_ready  (queue_push_ready),
-        .in_data   ({push_end, push_levels, write_window, c_count, c_first, c_closing, c_depth}),
-        .out_valid (queue_valid),
-        .out_ready (queue_pop),
-        .out_data  (queue_head),
-        .count     (queue_count)
-    );
+    genvar level_index;
+    generate
+        for (level_index = 0; level_index <= LANES; level_index = level_index + 1) begin : g_queue
+            wire [QUEUE_BITS-1:0] head;
+            wire [2:0]            queued;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire                  push_ready;
+            /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [LANES:0] descriptor_taken   = descriptor_valid & descriptor_ready;
-    wire [LANES:0] descriptor_waiting = descriptor_valid & ~descriptor_ready;
-    wire           descriptor_free    = (descriptor_waiting == {(LANES + 1){1'b0}});
-    wire [LANES:0] end_taken          = descriptor_end ? descriptor_taken : {(LANES + 1){1'b0}};
+            ncs_fifo #(
+                .WIDTH (QUEUE_BITS),
+                .DEPTH (QUEUE_DEPTH)
+            ) u_descriptors (
+                .clk       (clk),
+                .reset     (reset),
+                .in_valid  (push_into[level_index]),
+                .in_ready  (push_ready),
+                .in_data   (push_data),
+                .out_valid (descriptor_valid[level_index]),
+                .out_ready (descriptor_ready[level_index]),
+                .out_data  (head),
+                .count     (queued)
+            );
 
-    assign queue_pop = queue_valid && descriptor_free;
+            assign level_room[level_index] = (queued + {2'b00, c_pushes && claim_levels[level_index]}) < QUEUE_DEPTH;
 
-    always @(posedge clk) begin
-        if (reset) begin
-            descriptor_valid <= {(LANES + 1){1'b0}};
-        end else if (descriptor_free) begin
-            descriptor_valid <= queue_valid ? queue_head[QUEUE_BITS-2 -: LANES+1] : {(LANES + 1){1'b0}};
-        end else begin
-            descriptor_valid <= descriptor_waiting;
+            assign descriptor_end[level_index]                    = head[QUEUE_BITS-1];
+            assign descriptor_window[level_index]                 = head[QUEUE_BITS-2];
+            assign descriptor_count[10*level_index +: 10]         = head[76:67];
+            assign descriptor_first[32*level_index +: 32]         = head[66:35];
+            assign descriptor_closing[32*level_index +: 32]       = head[34:3];
+            assign descriptor_depth[3*level_index +: 3]           = head[2:0];
         end
-    end
-
-    always @(posedge clk) begin
-        if (queue_pop) begin
-            descriptor_end     <= queue_head[QUEUE_BITS-1];
-            descriptor_window  <= queue_head[77];
-            descriptor_count   <= queue_head[76:67];
-            descriptor_first   <= queue_head[66:35];
-            descriptor_closing <= queue_head[34:3];
-            descriptor_depth   <= queue_head[2:0];
-        end
-    end
+    endgenerate
 
     // A window is held from its push until the unit takes the descriptor,
     // after which the unit's own busy flag covers it.
-    reg [2*LANES+1:0] pending_next;
-
-    always @(*) begin
-        pending_next = pending;
-        for (k = 0; k <= LANES; k = k + 1) begin
-            if (descriptor_taken[k] && !descriptor_end) begin
-                pending_next[2*k + descriptor_window] = 1'b0;
+    always @(posedge clk) begin : held_windows
+        integer level;
+        for (level = 0; level <= LANES; level = level + 1) begin
+            if (reset) begin
+                pending[2*level]     <= 1'b0;
+                pending[2*level + 1] <= 1'b0;
+            end else begin
+                if (descriptor_taken[level] && !descriptor_end[level]) begin
+                    pending[2*level + descriptor_window[level]] <= 1'b0;
+                end
+                if (accept && (c_level == level[2:0])) begin
+                    pending[2*level + write_window] <= 1'b1;
+                end
             end
-            if (accept && (c_level == k[2:0])) begin
-                pending_next[2*k + write_window] = 1'b1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
-            pending     <= {(2 * LANES + 2){1'b0}};
-            window_free <= {(2 * LANES + 2){1'b0}};
-        end else begin
-            pending     <= pending_next;
-            window_free <= ~(window_busy | pending_next);
         end
     end
 
@@ -670,22 +663,23 @@ module ncs_ingest #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : activity
+        integer level;
         if (reset) begin
             starts_waiting <= 2'd0;
             waiting_levels <= {(LANES + 1){1'b0}};
             open_levels    <= {(LANES + 1){1'b0}};
             level_active   <= {(LANES + 1){1'b0}};
-            for (k = 0; k <= LANES; k = k + 1) begin
-                ends_outstanding[k] <= 3'd0;
+            for (level = 0; level <= LANES; level = level + 1) begin
+                ends_outstanding[level] <= 3'd0;
             end
         end else begin
             starts_waiting <= starts_next;
             waiting_levels <= waiting_next;
             open_levels    <= open_next;
             level_active   <= waiting_next | open_next | outstanding_any | end_taken;
-            for (k = 0; k <= LANES; k = k + 1) begin
-                ends_outstanding[k] <= outstanding_next[k];
+            for (level = 0; level <= LANES; level = level + 1) begin
+                ends_outstanding[level] <= outstanding_next[level];
             end
         end
     end
