@@ -480,7 +480,7 @@ module ncs_compactor #(
         pack_end    <= split_end;
     end
 
-    // accumulator: up to seven values wait for the next word
+    // values waiting for the next word
     reg [223:0] held;
     reg [2:0]   fill;
     reg [31:0]  stripe_words;

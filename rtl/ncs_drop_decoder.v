@@ -19,63 +19,112 @@ module ncs_drop_decoder (
     output wire         idle
 );
 
-    wire         message_valid;
-    wire         message_take;
-    wire [291:0] message;
+    // message queue
+    // Messages alternate between an even and an odd bank of two, so the head and
+    // the second message are each one 2:1 read. Only the control bits are swapped.
+    reg [291:0] even_queue [0:1];
+    reg [291:0] odd_queue [0:1];
+    reg [1:0]   write_pointer;
+    reg         even_read;
+    reg         odd_read;
+    reg         head_odd;
+    reg [2:0]   messages;
 
-    ncs_skid_buffer #(
-        .WIDTH (292)
-    ) u_message (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (parent_valid),
-        .in_ready  (parent_ready),
-        .in_data   (parent_message[291:0]),
-        .out_valid (message_valid),
-        .out_ready (message_take),
-        .out_data  (message)
-    );
+    wire [291:0] even         = even_queue[even_read];
+    wire [291:0] odd          = odd_queue[odd_read];
+    wire         head_valid   = (messages != 3'd0);
+    wire         second_valid = messages[2] || messages[1];
 
-    wire        message_end   = message[291];
-    wire [31:0] message_final = message[290:259];
-    wire [2:0]  message_count = message[258:256];
+    // reset is in the ready term because the queue would otherwise accept during reset
+    assign parent_ready = !reset && !messages[2];
+
+    wire push = parent_valid && parent_ready;
+
+    always @(posedge clk) begin
+        if (push && !write_pointer[0]) begin
+            even_queue[write_pointer[1]] <= parent_message[291:0];
+        end
+        if (push && write_pointer[0]) begin
+            odd_queue[write_pointer[1]] <= parent_message[291:0];
+        end
+    end
 
     // request under decision
     reg        request_valid;
     reg        request_end;
     reg [31:0] request_base;
-    reg [31:0] request_limit;
+    reg [28:0] request_next;
     reg [3:0]  request_count;
 
-    // partial mask stage
-    reg        partial_valid;
-    reg        partial_final;
-    reg        partial_end;
-    reg [3:0]  partial_count;
-    reg [3:0]  partial_ranges;
-    reg [15:0] partial_start;
-    reg [15:0] partial_stop;
-    reg [7:0]  accumulated;
+    // Position of a child index in the word: 0..7 inside it, 8 at its end, 9 beyond.
+    // Requests are contiguous, so an index that is still looked at is never below
+    // the base, and the high part needs only equality compares.
+    function [3:0] position;
+        input [31:0] index;
+        input [31:0] base;
+        input [28:0] next;
+        reg   [3:0]  low;
+        begin
+            low = {1'b0, index[2:0]} - {1'b0, base[2:0]};
+            if (((index[31:3] == base[31:3]) && !low[3]) || ((index[31:3] == next) && low[3])) begin
+                position = {1'b0, low[2:0]};
+            end else if ((index[31:3] == next) && (low == 4'd0)) begin
+                position = 4'd8;
+            end else begin
+                position = 4'd9;
+            end
+        end
+    endfunction
+
+    // final index of each bank against the request
+    wire [3:0] even_final = position(even[290:259], request_base, request_next);
+    wire [3:0] odd_final  = position(odd[290:259], request_base, request_next);
+
+    wire even_covers   = even[291] || (!request_end && (even_final >= request_count));
+    wire even_consumed = !even[291] && (request_end || (even_final <= request_count));
+    wire odd_covers    = odd[291] || (!request_end && (odd_final >= request_count));
+    wire odd_consumed  = !odd[291] && (request_end || (odd_final <= request_count));
+
+    wire head_covers     = head_odd ? odd_covers : even_covers;
+    wire head_consumed   = head_odd ? odd_consumed : even_consumed;
+    wire second_covers   = head_odd ? even_covers : odd_covers;
+    wire second_consumed = head_odd ? even_consumed : odd_consumed;
+    wire second_used     = head_consumed && second_valid;
 
     wire [2:0] queued;
-    wire       mask_push;
-    wire [7:0] mask_next;
-
-    // head message against the request
-    wire covers   = message_end || (message_final >= request_limit);
-    wire consumed = !message_end && (message_final <= request_limit);
+    reg        partial_valid;
+    reg        partial_final;
 
     // a final mask needs a free queue entry
-    wire room = ({1'b0, queued} + (partial_valid && partial_final)) < 4'd4;
+    wire room = ({1'b0, queued} + {3'd0, partial_valid && partial_final}) < 4'd4;
 
-    wire step       = request_valid && message_valid && room;
-    wire word_step  = step && !request_end;
-    wire end_step   = step && request_end;
-    wire end_found  = end_step && message_end;
-    wire request_done = (word_step && covers) || end_found;
+    wire step         = request_valid && head_valid && room;
+    wire request_done = step && (head_covers || (second_used && second_covers));
+    wire take_head    = step && (head_consumed || request_end);
+    wire take_second  = step && second_used && (second_consumed || request_end);
 
-    assign message_take = word_step ? consumed : end_step;
-    assign word_ready   = !request_valid || request_done;
+    assign word_ready = !request_valid || request_done;
+
+    wire take_even = head_odd ? take_second : take_head;
+    wire take_odd  = head_odd ? take_head : take_second;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 2'd0;
+            even_read     <= 1'b0;
+            odd_read      <= 1'b0;
+            head_odd      <= 1'b0;
+            messages      <= 3'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + 2'd1;
+            end
+            even_read <= even_read ^ take_even;
+            odd_read  <= odd_read ^ take_odd;
+            head_odd  <= head_odd ^ take_even ^ take_odd;
+            messages  <= messages + {2'd0, push} - {2'd0, take_even} - {2'd0, take_odd};
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -89,65 +138,87 @@ module ncs_drop_decoder (
         if (word_ready) begin
             request_end   <= word_end;
             request_base  <= word_base;
-            request_limit <= word_base + {28'd0, word_count};
+            request_next  <= word_base[31:3] + 29'd1;
             request_count <= word_end ? 4'd0 : word_count;
         end
     end
 
-    // ranges relative to the word, clamped to 0..8
-    function [3:0] clamp;
-        input [32:0] difference;
-        begin
-            if (difference[32]) begin
-                clamp = 4'd0;
-            end else if (difference[31:3] != 29'd0) begin
-                clamp = 4'd8;
-            end else begin
-                clamp = {1'b0, difference[2:0]};
-            end
-        end
-    endfunction
-
+    // range bounds, even bank in 0..3 and odd bank in 4..7
     integer r;
-    reg [15:0] start_clamped;
-    reg [15:0] stop_clamped;
-    reg [3:0]  range_enable;
+    reg [511:0] bound;
+    reg [63:0]  bound_position;
+    reg [7:0]   range_enable;
 
     always @(*) begin
+        bound = {odd[255:0], even[255:0]};
+        for (r = 0; r < 16; r = r + 1) begin
+            bound_position[4*r +: 4] = position(bound[32*r +: 32], request_base, request_next);
+        end
         for (r = 0; r < 4; r = r + 1) begin
-            start_clamped[4*r +: 4] = clamp({1'b0, message[64*r +: 32]} - {1'b0, request_base});
-            stop_clamped[4*r +: 4]  = clamp({1'b0, message[64*r+32 +: 32]} - {1'b0, request_base});
-            range_enable[r]         = (message_count > r[2:0]);
+            range_enable[r]     = (even[258:256] > r[2:0]) && (!head_odd || second_used);
+            range_enable[r + 4] = (odd[258:256] > r[2:0]) && (head_odd || second_used);
         end
     end
+
+    // partial mask stage
+    reg        partial_step;
+    reg        partial_end;
+    reg        partial_head_odd;
+    reg        partial_head_kept;
+    reg        partial_second_up;
+    reg [3:0]  partial_count;
+    reg [7:0]  partial_ranges;
+    reg [63:0] partial_position;
+    reg [7:0]  accumulated;
 
     always @(posedge clk) begin
         if (reset) begin
             partial_valid <= 1'b0;
+            partial_step  <= 1'b0;
         end else begin
-            partial_valid <= word_step || end_found;
+            partial_valid <= step && (!request_end || request_done);
+            partial_step  <= step;
         end
     end
 
     always @(posedge clk) begin
-        partial_final  <= request_done;
-        partial_end    <= request_end;
-        partial_count  <= request_count;
-        partial_ranges <= (message_end || request_end) ? 4'd0 : range_enable;
-        partial_start  <= start_clamped;
-        partial_stop   <= stop_clamped;
+        partial_final     <= request_done;
+        partial_end       <= request_end;
+        partial_head_odd  <= head_odd;
+        partial_head_kept <= !take_head;
+        partial_second_up <= second_used && !take_second && !request_end;
+        partial_count     <= request_count;
+        partial_ranges    <= range_enable;
+        partial_position  <= bound_position;
     end
 
-    // entry bits of the partial mask
+    // The head message can span words, and the bounds that it left behind lie
+    // below the base. Its ranges that have started count from entry 0, and those
+    // that have ended are dropped from the compare.
+    reg [3:0] started;
+    reg [3:0] ended;
+
     integer i;
     integer k;
-    reg [7:0] hit;
+    reg [7:0]  head_range;
+    reg [31:0] first;
+    reg [7:0]  live;
+    reg [7:0]  hit;
+    reg [7:0]  started_next;
+    reg [7:0]  ended_next;
 
     always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            head_range[k]  = (k < 4) ? !partial_head_odd : partial_head_odd;
+            first[4*k +: 4] = (head_range[k] && started[k % 4]) ? 4'd0 : partial_position[8*k +: 4];
+            live[k]         = partial_ranges[k] && !(head_range[k] && ended[k % 4]);
+            started_next[k] = (first[4*k +: 4] < partial_count) || (head_range[k] && started[k % 4]);
+            ended_next[k]   = (partial_position[8*k+4 +: 4] <= partial_count) || (head_range[k] && ended[k % 4]);
+        end
         for (i = 0; i < 8; i = i + 1) begin
             hit[i] = 1'b0;
-            for (k = 0; k < 4; k = k + 1) begin
-                if (partial_ranges[k] && (partial_start[4*k +: 4] <= i[3:0]) && (partial_stop[4*k +: 4] > i[3:0])) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                if (live[k] && (first[4*k +: 4] <= i[3:0]) && (partial_position[8*k+4 +: 4] > i[3:0])) begin
                     hit[i] = 1'b1;
                 end
             end
@@ -157,8 +228,27 @@ module ncs_drop_decoder (
         end
     end
 
-    assign mask_next = accumulated | hit;
-    assign mask_push = partial_valid && partial_final;
+    // range state of the next head
+    always @(posedge clk) begin
+        if (reset) begin
+            started <= 4'd0;
+            ended   <= 4'd0;
+        end else if (partial_step) begin
+            if (partial_head_kept) begin
+                started <= partial_head_odd ? started_next[7:4] : started_next[3:0];
+                ended   <= partial_head_odd ? ended_next[7:4] : ended_next[3:0];
+            end else if (partial_second_up) begin
+                started <= partial_head_odd ? started_next[3:0] : started_next[7:4];
+                ended   <= partial_head_odd ? ended_next[3:0] : ended_next[7:4];
+            end else begin
+                started <= 4'd0;
+                ended   <= 4'd0;
+            end
+        end
+    end
+
+    wire [7:0] mask_next = accumulated | hit;
+    wire       mask_push = partial_valid && partial_final;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -189,6 +279,6 @@ module ncs_drop_decoder (
         .count     (queued)
     );
 
-    assign idle = !message_valid && !request_valid && !partial_valid && !mask_valid;
+    assign idle = !head_valid && !request_valid && !partial_valid && !mask_valid;
 
 endmodule
