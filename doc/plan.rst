@@ -292,8 +292,9 @@ and ``m_axis_tready`` always high, under these rate bounds:
 * Each lane reads one window word (8 entries) a cycle. It sends the dropped
   child ranges of a word as one message of at most four merged ranges, since
   two ranges that do not touch are parted by a kept entry with children.
-* A lane or the compactor applies one message a cycle. Messages are only sent
-  for words whose entries have children, so their number is at most the
+* A lane or the compactor completes one entry word a cycle when at most two
+  messages cover it, taking up to two messages a cycle. Messages are only
+  sent for words whose entries have children, so their number is at most the
   parent level's word count.
 * Each level holds two blocks (ping-pong), so a level can lag its parent by
   one block without stopping the input. A block's window is freed when its
@@ -301,8 +302,9 @@ and ``m_axis_tready`` always high, under these rate bounds:
 * The compactor keeps up to 8 values a cycle and writes one 256-bit word a
   cycle at most.
 * The PRESENT encoders take 8 bits a cycle. A LENGTH encoder takes 8 values a
-  cycle and writes at most 16 bytes a cycle, and the side writer writes one
-  16-byte word a cycle in all.
+  cycle while its groups are at most 8 bits wide. The side writer takes one
+  encoder transfer of up to 16 bytes a cycle and writes one 16-byte word a
+  cycle, over all streams.
 * The packer sends one beat a cycle of DATA and one beat every two cycles of
   PRESENT and LENGTH.
 
@@ -310,6 +312,14 @@ The rate holds while the output is no larger than the input, which is true of
 leaf data (64 output beats for 66 input beats at most) and of the encoded
 streams of ordinary columns. Input whose LENGTH values need wide DIRECT runs
 on every word can stall the input until the side buffer drains.
+
+Each level holds only two blocks, and a level can start a block only when the
+block is whole and its parent level has decided the block's drops. The lag
+therefore grows by about a block at every level, and the two leaf windows
+and the short message queues (six messages between two levels) do not absorb
+it at a stripe's start, where the compactor takes no message before its first
+leaf block is whole. The measured rate is below one beat a cycle (see the
+runs table), and this bound is open.
 
 Architecture
 ------------
@@ -365,7 +375,10 @@ do not touch, are never empty, and lie at or above the previous ``F``. The
 message with the end mark closes the stripe at that level. A lane, or the
 compactor, processes an entry word only when the messages it has taken show
 all the word's entries as decided, and takes the end message when it takes
-its own end descriptor, dropping any messages left before it.
+its own end descriptor, dropping any messages left before it. The words of
+a level are requested in index order from 0 in each stripe, and the decoder
+compares only the low three bits of an index once the high bits match the
+word's, which relies on that order.
 
 Messages from lane ``k`` go to lane ``k+1`` when the stripe depth is above
 ``k+1``, and to the compactor when the depth is ``k+1``.

@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+WORK_HOME = $(CURDIR)/build/flow
+RESULTS   = $(WORK_HOME)/results/asap7/ncs/base
+LOGS      = $(WORK_HOME)/logs/asap7/ncs/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 is left out because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# hook inputs that the stock flow does not track, by the first result that reads them
+STAGE_INPUTS = \
+	$(RESULTS)/2_1_floorplan.odb:flow/config.mk,constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
+	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
+	$(LOGS)/6_report.log:flow/final_rc.tcl
+
+.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture
+
+synth floorplan place cts route finish: stale
+	$(ORFS) $@
+
+place_gp: stale
+	$(ORFS) 3_3_place_gp
+
+# A result older than one of its hook inputs is removed, so the stock flow
+# rebuilds it and every later stage.
+stale:
+	@for entry in $(STAGE_INPUTS); do \
+		result=$${entry%%:*}; \
+		for input in $$(echo $${entry#*:} | tr , ' '); do \
+			if [ -e $$result ] && [ $$input -nt $$result ]; then \
+				echo "$$input changed, rebuilding from $$(basename $$result)"; \
+				rm -f $$result; \
+			fi; \
+		done; \
+	done
+
+floorplan_rules:
+	NCS_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/floorplan_rules.tcl
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/ncs $(WORK_HOME)/logs/asap7/ncs \
+		$(WORK_HOME)/objects/asap7/ncs $(WORK_HOME)/reports/asap7/ncs
+
+# layout picture of the placed database (needs xvfb-run)
+picture:
+	NCS_DB=$(RESULTS)/3_place.odb NCS_PNG=runs/placement.png xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
