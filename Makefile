@@ -23,7 +23,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture
+.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture test
 
 synth floorplan place cts route finish: stale
 	$(ORFS) $@
@@ -54,3 +54,7 @@ clean:
 # layout picture of the placed database (needs xvfb-run)
 picture:
 	NCS_DB=$(RESULTS)/3_place.odb NCS_PNG=runs/placement.png xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
+
+# the project's test command
+test:
+	bash scripts/test.sh

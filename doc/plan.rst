@@ -437,10 +437,12 @@ Floorplan
 ---------
 
 The core is a 1.4:1 rectangle at 53% utilization (cells, taps and macros over
-the core area). The macros take 8 x 1556 + 12 x 234 = 15,256 um2. With an
-estimated 10,000 um2 of cells the core is about 47,700 um2, 258 x 185 um. The
-outline is fixed from the measured area at RTL freeze. Data flows west to
-east:
+the core area). The macros take 8 x 1556 + 12 x 234 = 15,256 um2. The plan's
+estimate of 10,000 um2 of cells gave about 47,700 um2 of core, 258 x 185 um.
+The trial synthesis gave about 32,000 um2 of cells, so the trial core is
+sized from a placed cell and tap area of 33,700 um2: (33,700 + 15,256) / 0.53
+= 92,400 um2, 359.9 x 257.0 um on the row and site grid. The outline is fixed
+again from the measured area at RTL freeze. Data flows west to east:
 
 ============== =============================================================
 band           contents
@@ -455,8 +457,12 @@ east           data buffer as two columns of four macros facing each other,
                edge
 ============== =============================================================
 
-Four rows of 46.8 um windows (three lanes and the leaf pair) are taller than
-185 um, so the leaf windows sit in the middle band, not in a row of their own.
+Four rows of 46.8 um windows (three lanes and the leaf pair) would not fit
+the planned 185 um height, so the leaf windows sit in the middle band, not in
+a row of their own. Windows A and B of a lane face each other across a 30 um
+channel for the lane's logic, and the data buffer's two banks face each other
+across the read-select channel, with the side buffer below them in the same
+two columns.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps and
 an M8 and M9 mesh that carries the block's supply pins. Signals route on M1

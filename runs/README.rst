@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at the slow
+corner (SS, 0.63 V, 100 C), with ideal clocks before the tree.
+
+=== ========================== ================ ========= ========= ======= ======== ===== ============================
+run record                     stage reached    WNS       TNS       hold    overflow DRC   area
+=== ========================== ================ ========= ========= ======= ======== ===== ============================
+01  01_first_synthesis.rst     global place     -122.9 ps -357 ns   n/a     n/a      n/a   48,417 um2, 268,796 cells
+02  02_throughput.rst          RTL bench        n/a       n/a       n/a     n/a      n/a   0.974 and 0.937 beats/cycle
+03  03_trial_placement.rst     detailed place   -12.4 ps  -12.4 ps  n/a     n/a      n/a   46,900 um2, 237,712 cells
+=== ========================== ================ ========= ========= ======= ======== ===== ============================
+
+Hold, overflow and DRC count come from the clock tree and routing, which no
+run has reached yet. ``placement.png`` is the trial run's placed database,
+instances coloured by module.
