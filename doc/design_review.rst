@@ -69,3 +69,12 @@ DR-12 moderate  A control reset returns a command toggle to 0  While either rese
                 ``clk`` side sees a command; a core reset      issues no command.
                 repeats the last command.
 ===== ========= ============================================== ============================================= ==============================
+
+Status
+------
+
+All twelve fixes are in the RTL and every functional bench run passes. The
+rate of one beat a cycle that DR-2 and DR-9 aim at is not yet reached: the
+``workload`` run gives 0.974 and ``dense_nulls`` 0.937, because a level still
+starts late at a stripe's start (see the specification, Throughput). The
+floorplan check of DR-8 passes at three lanes.

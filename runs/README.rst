@@ -10,6 +10,7 @@ run record                     stage reached    WNS       TNS       hold    over
 01  01_first_synthesis.rst     global place     -122.9 ps -357 ns   n/a     n/a      n/a   48,417 um2, 268,796 cells
 02  02_throughput.rst          RTL bench        n/a       n/a       n/a     n/a      n/a   0.974 and 0.937 beats/cycle
 03  03_trial_placement.rst     detailed place   -12.4 ps  -12.4 ps  n/a     n/a      n/a   46,900 um2, 237,712 cells
+04  04_own_checks.rst          global place     n/a       n/a       n/a     n/a      n/a   make test: 5 passed, 0 failed
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold, overflow and DRC count come from the clock tree and routing, which no
