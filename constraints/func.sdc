@@ -37,7 +37,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which the
-# helper turns into a reference pin once the tree is built.
+# at_mean_arrival turns into a reference pin once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set control_clock [at_mean_arrival axil_clk]
