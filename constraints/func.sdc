@@ -36,7 +36,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers, which the
+# Port budgets count from the mean clock arrival at the registers, which
 # at_mean_arrival turns into a reference pin once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
