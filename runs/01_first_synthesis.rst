@@ -48,6 +48,24 @@ Fixes that followed
 What was not done
 -----------------
 
-The lanes, the compactor and the 295-bit message paths were not reduced. No
-lane count from 2 to 4 comes near 50,000 cells with these units, so the
-planned three lanes were kept. The size goal stays open with its figure.
+The lanes, the compactor and the 295-bit message paths were not reduced.
+
+Lane count
+----------
+
+The same synthesis was run with the top's ``LANES`` set to 2 and 4 on commit
+c0e74ab (``VERILOG_TOP_PARAMS``, in a scratch work folder):
+
+====== ============= ================================ ======
+lanes  cells         area (cells and macros)          macros
+====== ============= ================================ ======
+2      182,763       35,312 um2                       18
+3      250,146       46,900 um2                       20
+4      316,490       58,548 um2                       22
+====== ============= ================================ ======
+
+No lane count comes near 50,000 cells. Two lanes come nearest, at 3.7 times
+the plan, and would limit the block to columns of depth 2. The planned three
+lanes were kept, since the specification, the model's cases and the bench are
+built for them, and the size goal stays open with its figure. A change to two
+lanes would need the cases and vectors at depth 2 and a new floorplan.
