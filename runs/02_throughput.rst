@@ -48,3 +48,14 @@ each lane would let a level run a block ahead of its child. In flops it would
 cost about 19,000 per level, so it needs a RAM behind a wrapper and another
 macro in the budgets. This is an architecture change and was not made. The
 throughput goal stays open with the figures above.
+
+How the rate is judged
+----------------------
+
+The bench first failed the two runs on their rate. With two runs failing
+and no mutant on, signoff could neither measure coverage nor draw mutants.
+The bench now prints the figure and a NOTE line with the stall count, and
+checks every output byte as before; the rate is judged by the goals:
+``bench_beats_per_cycle`` at least 1.0 from the locked limits, and
+``bench_dense_beats_per_cycle`` at least 1.0 from ``signoff/ncs.toml``. Both
+stand open in ``signoff/pending`` with the figures above.

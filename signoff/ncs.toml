@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
 
+# the dense-null run must hold the same rate as the workload
+[[goal]]
+figure = "bench_dense_beats_per_cycle"
+min = 1.0
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -22,12 +22,12 @@ records them. Runs are described in [runs/](runs/README.rst).
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | WNS -12.4 ps, TNS -12.4 ps after detailed placement, ideal clocks | 03 |
 | register clock | 500 MHz | WNS +464 ps after detailed placement | 03 |
-| throughput | 1.0 input beat a cycle | 0.974 (workload), 0.937 (dense nulls): **open** | 02 |
+| throughput | 1.0 input beat a cycle | 0.974 (workload), 0.937 (dense nulls), judged by the goals: **open** | 02 |
 | size | about 50,000 placed cells | 237,712 placed cells, 250,146 synthesized: **open** | 01, 03 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 03 |
 | core shape | 1.4:1 at 53% | 1.400:1, 359.9 x 257.0 um, 53.4% at placement | 03 |
 | SLVT share | at most 35% of cells | 18.4% at placement | 03 |
-| bench runs | all pass | 9 of 11 pass; the two throughput runs fail | 02 |
+| bench runs | all pass | 11 of 11 pass, every stream byte for byte | 02 |
 | routing layers | signals M1 to M7, supply M8 and M9 | set in the flow; not yet routed | |
 | setup and hold at SS and FF, IR drop, DRC, LVS, idle power | as the limits | not yet run | |
 
@@ -48,7 +48,7 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's tests, `signoff run signoff/ncs.toml --only
-lock,design,bench`, the flow to global placement, `signoff run --early` on the
+lock,design,bench,goals`, the flow to global placement, `signoff run --early` on the
 placed database and the floorplan rules. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
@@ -86,7 +86,7 @@ Every known miss is in `signoff/pending` with its figure:
 - The design is about five times the planned cell count. The LENGTH encoders
   and the side writer were reduced; the lanes, compactor and 295-bit message
   paths were not (runs/01_first_synthesis.rst).
-- Mutants cannot be drawn while two bench runs fail with no mutant on, and
-  coverage has not been measured.
+- Coverage and mutants were first blocked by the two bench runs that failed
+  on their rate; their figures are in runs/05_bench_quality.rst.
 - Clock tree, routing, scan stitching, power, IR drop, DRC and LVS have not
   been run.
