@@ -31,7 +31,7 @@ signoff_step() {
 
 mkdir -p build
 step "model and vectors" python3 -m pytest -q model
-step "signoff lock, design, bench, goals" signoff_step build/test_bench.log --only lock,design,bench,goals --out build/signoff/test_bench
+step "signoff lock, design, bench, goals, coverage, mutants" signoff_step build/test_bench.log --only lock,design,bench,goals,coverage,mutants --out build/signoff/test_bench
 step "flow to global placement" make place_gp
 step "early sign-off on the placed database" signoff_step build/test_early.log --early $results/3_3_place_gp.odb --out build/signoff/test_early
 step "floorplan and scan rules" make floorplan_rules

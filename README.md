@@ -28,6 +28,7 @@ records them. Runs are described in [runs/](runs/README.rst).
 | core shape | 1.4:1 at 53% | 1.400:1, 359.9 x 257.0 um, 53.4% at placement | 03 |
 | SLVT share | at most 35% of cells | 18.4% at placement | 03 |
 | bench runs | all pass | 11 of 11 pass, every stream byte for byte | 02 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05 |
 | routing layers | signals M1 to M7, supply M8 and M9 | set in the flow; not yet routed | |
 | setup and hold at SS and FF, IR drop, DRC, LVS, idle power | as the limits | not yet run | |
 
@@ -48,7 +49,7 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's tests, `signoff run signoff/ncs.toml --only
-lock,design,bench,goals`, the flow to global placement, `signoff run --early` on the
+lock,design,bench,goals,coverage,mutants`, the flow to global placement, `signoff run --early` on the
 placed database and the floorplan rules. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
@@ -86,7 +87,8 @@ Every known miss is in `signoff/pending` with its figure:
 - The design is about five times the planned cell count. The LENGTH encoders
   and the side writer were reduced; the lanes, compactor and 295-bit message
   paths were not (runs/01_first_synthesis.rst).
-- Coverage and mutants were first blocked by the two bench runs that failed
-  on their rate; their figures are in runs/05_bench_quality.rst.
+- Coverage (98.7% of lines, 96.8% of branches) and mutants (27 of 30, and
+  20 of 20 in control logic) pass; three mutants survive, listed with their
+  reasons in runs/05_bench_quality.rst.
 - Clock tree, routing, scan stitching, power, IR drop, DRC and LVS have not
   been run.
