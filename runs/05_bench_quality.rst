@@ -30,7 +30,8 @@ Three survivors stand:
   whole design.
 * ``ncs_side_writer`` ``busy`` term stuck at 0: ``busy`` feeds only the
   unit's idle flag and so the clock-gate enable; a stream's end always
-  flushes the partial word before the gate can close, so no port shows it.
+  flushes the partial word before the gate can close, so no port shows it
+  (by reasoning, not shown by a test).
 * ``ncs_int_rle`` bit 23 of a value packed at 24 bits: needs a list length of
   2^23 or more, about 8 million child entries, which no short run reaches.
 
