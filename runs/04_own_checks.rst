@@ -34,4 +34,5 @@ test only, which is not part of the repository.
 tests, ``signoff --only lock,design,bench`` (OPEN on the two throughput runs
 in ``signoff/pending``), the flow to global placement, ``signoff --early`` on
 ``3_3_place_gp.odb`` (lock, placement, exceptions, constrained and sdc pass)
-and the floorplan rules.
+and the floorplan rules. The same command from a fresh clone with an empty
+HOME, through ``.ci/run``, gave ``5 passed, 0 failed`` in about 35 minutes.
