@@ -19,7 +19,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 STAGE_INPUTS = \
 	$(RESULTS)/2_1_floorplan.odb:flow/config.mk,constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
-	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
@@ -31,17 +31,19 @@ synth floorplan place cts route finish: stale
 place_gp: stale
 	$(ORFS) 3_3_place_gp
 
-# A result older than one of its hook inputs is removed, so the stock flow
-# rebuilds it and every later stage.
+# A result whose hook inputs changed in content since it was built is
+# removed, so the stock flow rebuilds it and every later stage. The inputs'
+# digest is kept beside the result.
 stale:
 	@for entry in $(STAGE_INPUTS); do \
 		result=$${entry%%:*}; \
-		for input in $$(echo $${entry#*:} | tr , ' '); do \
-			if [ -e $$result ] && [ $$input -nt $$result ]; then \
-				echo "$$input changed, rebuilding from $$(basename $$result)"; \
-				rm -f $$result; \
-			fi; \
-		done; \
+		digest=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha256sum | cut -c1-16); \
+		if [ -e $$result ] && [ "$$(cat $$result.inputs 2>/dev/null)" != "$$digest" ]; then \
+			echo "hook inputs changed, rebuilding from $$(basename $$result)"; \
+			rm -f $$result; \
+		fi; \
+		mkdir -p $$(dirname $$result); \
+		[ -e $$result ] || echo $$digest > $$result.inputs; \
 	done
 
 floorplan_rules:

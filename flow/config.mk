@@ -74,6 +74,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(NCS_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(NCS_ROOT)/flow/post_cts.tcl
 
+# clock tree
+# BUFx12 keeps the tree's levels few. The macros hang two levels above the
+# leaf buffers of their registers (macro_clock_attach.tcl).
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export NCS_MACRO_CLOCK_LEVELS = 2
+
 # After each repair, slvt_limit.tcl returns the SLVT cells with the most
 # slack to LVT until SLVT is at most this share of the cells.
 export NCS_SLVT_LIMIT = 0.35
