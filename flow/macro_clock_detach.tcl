@@ -4,8 +4,10 @@
 # register tree afterwards (macro_clock_attach.tcl).
 set block [ord::get_db_block]
 set clock_ports {}
-foreach source [get_property [all_clocks] sources] {
-    lappend clock_ports [get_full_name $source]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
 }
 
 set ::ncs_macro_clocks [dict create]

@@ -11,7 +11,16 @@ set chains 16
 set clk_chains 15
 
 # clock port behind a clock pin, through buffers, inverters and gates
+set ::scan_roots [dict create]
 proc scan_clock_root {net} {
+    set name [$net getName]
+    if {![dict exists $::scan_roots $name]} {
+        dict set ::scan_roots $name [scan_trace_root $net]
+    }
+    return [dict get $::scan_roots $name]
+}
+
+proc scan_trace_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -116,15 +125,14 @@ if {[llength $axil] > 0} {
 }
 set axil_chain [concat $axil_west $axil_east]
 
-# A chain must not end on a flop that captures from the other clock, so such
-# a flop is moved back from the end.
+# A chain must not end on a flop that captures straight from the other
+# clock, so the safe flop nearest the end is moved there.
 proc scan_safe_end {chain root} {
-    for {set tries 0} {$tries < 16} {incr tries} {
-        set tail [lindex $chain end 2]
-        if {![scan_fed_from $tail $root 6]} {
-            return $chain
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set flop [lindex $chain $position]
+        if {![scan_fed_from [lindex $flop 2] $root 2]} {
+            return [concat [lreplace $chain $position $position] [list $flop]]
         }
-        set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
     }
     error "scan_stitch: no safe end for the $root chain"
 }
