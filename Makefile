@@ -15,9 +15,11 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-# hook inputs that the stock flow does not track, by the first result that reads them
+# hook inputs that the stock flow does not track, by the first result that
+# reads them. A change to flow/config.mk is not tracked: remove the first
+# result whose stage reads the changed setting.
 STAGE_INPUTS = \
-	$(RESULTS)/2_1_floorplan.odb:flow/config.mk,constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/2_1_floorplan.odb:constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \

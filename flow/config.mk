@@ -75,10 +75,9 @@ export PRE_CTS_TCL            = $(NCS_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(NCS_ROOT)/flow/post_cts.tcl
 
 # clock tree
-# BUFx12 keeps the tree's levels few. The macros hang two levels above the
-# leaf buffers of their registers (macro_clock_attach.tcl).
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export NCS_MACRO_CLOCK_LEVELS = 2
+# BUFx12 keeps the tree's levels few. The macros hang one or two levels
+# above the leaf buffers of their registers (macro_clock_attach.tcl).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # After each repair, slvt_limit.tcl returns the SLVT cells with the most
 # slack to LVT until SLVT is at most this share of the cells.
@@ -90,4 +89,7 @@ export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = $(NCS_ROOT)/flow/slvt_limit.tcl
 
 # reports
+# The stock metrics take about 15 minutes a stage at this size. Timing is
+# read from the project's own reports and from sign-off.
+export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(NCS_ROOT)/flow/final_rc.tcl

@@ -1,20 +1,19 @@
 # macro clock pins on the register tree
-# Each macro clock pin goes to the net that lies NCS_MACRO_CLOCK_LEVELS
-# buffer levels above the leaf buffer nearest to it, within the tree of the
-# net that it was taken from. Two levels clock the macros about 60 ps ahead
-# of their registers at SS, which covers the macros' input hold and leaves
-# the read path about 765 ps.
+# Each macro clock pin goes to the nearest net that lies one or two buffer
+# levels above the leaf nets, within the tree of the net that it was taken
+# from. A pin on a far net would arrive late through its own wire, so the
+# driver's distance decides. The macros are then clocked a level or two
+# ahead of their registers, which covers their input hold.
 set block [ord::get_db_block]
-set levels $::env(NCS_MACRO_CLOCK_LEVELS)
 
-proc ncs_tree_nets {root} {
-    set parent [dict create [$root getName] ""]
+# each tree net with its height above the register leaves
+proc ncs_tree_heights {root} {
+    set children [dict create]
+    set order [list $root]
     set leaves {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set has_sink 0
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set net [lindex $order $index]
+        dict set children [$net getName] {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -22,21 +21,23 @@ proc ncs_tree_nets {root} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master] || [string match CLKBUF* $master]} {
-                set output [$inst findITerm Y]
-                set next [$output getNet]
-                if {$next ne "NULL" && ![dict exists $parent [$next getName]]} {
-                    dict set parent [$next getName] $net
-                    lappend queue $next
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    dict lappend children [$net getName] $next
+                    lappend order $next
                 }
-            } else {
-                set has_sink 1
             }
         }
-        if {$has_sink} {
-            lappend leaves $net
-        }
     }
-    return [list $parent $leaves]
+    set height [dict create]
+    foreach net [lreverse $order] {
+        set level 0
+        foreach child [dict get $children [$net getName]] {
+            set level [expr {max($level, [dict get $height [$child getName]] + 1)}]
+        }
+        dict set height [$net getName] $level
+    }
+    return [list $order $height]
 }
 
 proc ncs_driver_location {net} {
@@ -45,41 +46,34 @@ proc ncs_driver_location {net} {
             return [$iterm getAvgXY]
         }
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list 1 [$box xMin] [$box yMin]]
-    }
     return [list 0 0 0]
 }
 
 dict for {root_name pins} $::ncs_macro_clocks {
     set root [$block findNet $root_name]
-    lassign [ncs_tree_nets $root] parent leaves
+    lassign [ncs_tree_heights $root] nets height
     foreach pin $pins {
         lassign $pin inst_name pin_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
 
-        set nearest $root
+        set chosen $root
         set best 1e18
-        foreach leaf $leaves {
-            lassign [ncs_driver_location $leaf] found leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        foreach net $nets {
+            set level [dict get $height [$net getName]]
+            if {$level < 1 || $level > 2} {
+                continue
+            }
+            lassign [ncs_driver_location $net] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$found && $distance < $best} {
                 set best $distance
-                set nearest $leaf
+                set chosen $net
             }
         }
-
-        set net $nearest
-        for {set level 0} {$level < $levels} {incr level} {
-            set up [dict get $parent [$net getName]]
-            if {$up eq ""} {
-                break
-            }
-            set net $up
-        }
-        $iterm connect $net
-        puts "macro_clock_attach: $inst_name/$pin_name on [$net getName], $level levels above [$nearest getName]"
+        $iterm connect $chosen
+        puts [format "macro_clock_attach: %s/%s on %s, %d levels above the leaves, driver %.1f um away" \
+            $inst_name $pin_name [$chosen getName] [dict get $height [$chosen getName]] \
+            [expr {$best / double([$block getDbUnitsPerMicron])}]]
     }
 }
