@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] macro_clock_attach.tcl]
 set ::clock_tree_built 1
 source $::env(NCS_FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(NCS_FLOW_SDC)
+estimate_parasitics -placement
 
 # macro clock against the registers
 report_clock_skew
