@@ -297,8 +297,9 @@ and ``m_axis_tready`` always high, under these rate bounds:
   sent for words whose entries have children, so their number is at most the
   parent level's word count.
 * Each level holds two blocks (ping-pong), so a level can lag its parent by
-  one block without stopping the input. A block's window is freed when its
-  last word is read.
+  one block without stopping the input. A window word is freed when it is
+  read, so the next block of a window is written behind the read of the
+  older one.
 * The compactor keeps up to 8 values a cycle and writes one 256-bit word a
   cycle at most.
 * The PRESENT encoders take 8 bits a cycle. A LENGTH encoder takes 8 values a
@@ -313,13 +314,13 @@ leaf data (64 output beats for 66 input beats at most) and of the encoded
 streams of ordinary columns. Input whose LENGTH values need wide DIRECT runs
 on every word can stall the input until the side buffer drains.
 
-Each level holds only two blocks, and a level can start a block only when the
-block is whole and its parent level has decided the block's drops. The lag
-therefore grows by about a block at every level, and the two leaf windows
-and the short message queues (six messages between two levels) do not absorb
-it at a stripe's start, where the compactor takes no message before its first
-leaf block is whole. The measured rate is below one beat a cycle (see the
-runs table), and this bound is open.
+A level starts a block only when the block is whole, and it needs 64 cycles
+to read a full block. Behind a short block of the same level, the next block
+for the window under read can therefore arrive before that read ends. Freeing
+the window word by word keeps the input running as long as the read stays
+ahead of the write, which a unit reading one word a cycle does. A unit that
+is held up by its parent's messages or its child's queue stops the input only
+when the ingest catches up with its read.
 
 Architecture
 ------------
@@ -358,9 +359,20 @@ into the level's flops, body beats 0 to 63 into the window's words 0 to 63.
 When the block's last beat is accepted without fault it pushes a descriptor
 into the level's queue: the window, the entry count, the first offset, the
 closing offset and the stripe depth. A stripe end pushes an end descriptor
-into the queue of every list level below the depth and of the leaf. A window
-stays busy from its descriptor until its lane has read its last word. A
+into the queue of every list level below the depth and of the leaf. A
 dropped block leaves its window free.
+
+The two windows of a level share its two macros by word parity. Word ``i`` of
+window ``w`` is at address ``32w + i/2`` of macro A for even ``i`` and of
+macro B for odd ``i``, so writes and reads of a level each alternate between
+the macros. The ingest's write comes first, and a read waits one cycle when it
+meets a write to the same macro.
+
+A window is held from its descriptor until the unit has taken it. The unit
+then copies the block's validity into a register of its own and reads the
+words from 0 up. While it does so, the ingest may write the window's validity
+and the body words below the unit's read address (word ``i`` once the read
+address is above ``i``). The window is free again once the last word is read.
 
 Drop messages
 ~~~~~~~~~~~~~
@@ -405,7 +417,9 @@ Memories and the rebank
 store             organisation                                 macros
 ================= ============================================ ================================
 offset windows    2 a lane, 64 x 256, single port, ping-pong   6 x ``fakeram7_64x256``
-leaf windows      2, 64 x 256, single port, ping-pong          2 x ``fakeram7_64x256``
+                  blocks, words split by parity
+leaf windows      2, 64 x 256, single port, ping-pong blocks,  2 x ``fakeram7_64x256``
+                  words split by parity
 data buffer       256 bits x 128, 4 wide by 2 deep             8 x ``fakeregfile_64x64``
 side buffer       128 bits x 128, 2 wide by 2 deep             4 x ``fakeregfile_64x64``
 ================= ============================================ ================================

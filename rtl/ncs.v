@@ -209,6 +209,7 @@ module ncs #(
     wire [32*LANES+31:0]   descriptor_closing;
     wire [3*LANES+2:0]     descriptor_depth;
     wire [2*LANES+1:0]     window_busy;
+    wire [6*LANES+5:0]     read_position;
     wire [LANES:0]         window_write;
     wire                   write_window;
     wire [5:0]             write_address;
@@ -242,6 +243,7 @@ module ncs #(
         .descriptor_closing (descriptor_closing),
         .descriptor_depth   (descriptor_depth),
         .window_busy        (window_busy),
+        .read_position      (read_position),
         .window_write       (window_write),
         .write_window       (write_window),
         .write_address      (write_address),
@@ -313,6 +315,7 @@ module ncs #(
                 .validity_write     (validity_write[k]),
                 .validity_half      (validity_half),
                 .window_busy        (window_busy[2*k +: 2]),
+                .read_position      (read_position[6*k +: 6]),
                 .descriptor_valid   (descriptor_valid[k]),
                 .descriptor_ready   (descriptor_ready[k]),
                 .descriptor_end     (descriptor_end[k]),
@@ -383,6 +386,7 @@ module ncs #(
         .validity_write     (validity_write[LANES]),
         .validity_half      (validity_half),
         .window_busy        (window_busy[2*LANES +: 2]),
+        .read_position      (read_position[6*LANES +: 6]),
         .descriptor_valid   (descriptor_valid[LANES]),
         .descriptor_ready   (descriptor_ready[LANES]),
         .descriptor_end     (descriptor_end[LANES]),

@@ -10,6 +10,7 @@ module ncs_compactor #(
     input  wire                 validity_write,
     input  wire                 validity_half,
     output reg  [1:0]           window_busy,
+    output wire [5:0]           read_position,
     input  wire                 descriptor_valid,
     output wire                 descriptor_ready,
     input  wire                 descriptor_end,
@@ -49,6 +50,7 @@ module ncs_compactor #(
     // validity flops
     reg [511:0] validity_a;
     reg [511:0] validity_b;
+    reg [511:0] validity;
 
     always @(posedge clk) begin
         if (validity_write && !write_window && !validity_half) begin
@@ -78,7 +80,7 @@ module ncs_compactor #(
     reg        token_end;
     reg [3:0]  token_count;
     reg [7:0]  token_validity;
-    reg        token_window;
+    reg        token_bank;
 
     wire [2:0] word_queued;
     wire       word_pop;
@@ -87,8 +89,10 @@ module ncs_compactor #(
     wire [2:0] in_flight = word_queued + {2'b00, token_valid};
     wire       slot_free = (in_flight < 3'd4) || ((in_flight == 3'd4) && word_pop);
 
+    // the ingest writes a word only behind the read, and its write takes the bank first
+    wire       bank_taken = window_write && (write_address[0] == read_address[0]);
     wire       at_last    = (read_address == last_address);
-    wire       read_issue = active && slot_free;
+    wire       read_issue = active && slot_free && !bank_taken;
     wire       block_done = read_issue && at_last;
     wire       take_block = descriptor_valid && !descriptor_end && !ending && (!active || block_done);
     wire       take_end   = descriptor_valid && descriptor_end && !ending && !active && slot_free;
@@ -127,6 +131,7 @@ module ncs_compactor #(
     always @(posedge clk) begin
         if (take_block) begin
             window       <= descriptor_window;
+            validity     <= descriptor_window ? validity_b : validity_a;
             read_address <= 6'd0;
             last_address <= count_less_one[8:3];
             last_count   <= {1'b0, count_less_one[2:0]} + 4'd1;
@@ -143,9 +148,9 @@ module ncs_compactor #(
         end
     end
 
-    // token beside the window read
-    wire [511:0] validity = window ? validity_b : validity_a;
+    assign read_position = read_address;
 
+    // token beside the window read
     always @(posedge clk) begin
         if (reset) begin
             token_valid <= 1'b0;
@@ -158,32 +163,32 @@ module ncs_compactor #(
         token_end      <= !active;
         token_count    <= active ? read_count : 4'd0;
         token_validity <= validity[8*read_address +: 8];
-        token_window   <= window;
+        token_bank     <= read_address[0];
     end
 
-    // leaf windows
+    // leaf windows, even words in A and odd words in B
     wire [255:0] read_a;
     wire [255:0] read_b;
 
-    wire read_a_issue = read_issue && !window;
-    wire read_b_issue = read_issue && window;
-    wire write_a      = window_write && !write_window && !window_busy[0];
-    wire write_b      = window_write && write_window && !window_busy[1];
+    wire       write_a    = window_write && !write_address[0];
+    wire       write_b    = window_write && write_address[0];
+    wire [5:0] write_slot = {write_window, write_address[5:1]};
+    wire [5:0] read_slot  = {window, read_address[5:1]};
 
     ncs_window_ram u_window_a (
         .clk        (clk),
-        .enable     (window_busy[0] ? read_a_issue : write_a),
+        .enable     (write_a || (read_issue && !read_address[0])),
         .write      (write_a),
-        .address    (window_busy[0] ? read_address : write_address),
+        .address    (write_a ? write_slot : read_slot),
         .write_data (write_data),
         .read_data  (read_a)
     );
 
     ncs_window_ram u_window_b (
         .clk        (clk),
-        .enable     (window_busy[1] ? read_b_issue : write_b),
+        .enable     (write_b || (read_issue && read_address[0])),
         .write      (write_b),
-        .address    (window_busy[1] ? read_address : write_address),
+        .address    (write_b ? write_slot : read_slot),
         .write_data (write_data),
         .read_data  (read_b)
     );
@@ -206,7 +211,7 @@ module ncs_compactor #(
         .reset     (reset),
         .in_valid  (token_valid),
         .in_ready  (word_push_ready),
-        .in_data   ({token_end, token_count, token_validity, token_window ? read_b : read_a}),
+        .in_data   ({token_end, token_count, token_validity, token_bank ? read_b : read_a}),
         .out_valid (word_valid),
         .out_ready (word_pop),
         .out_data  (word),

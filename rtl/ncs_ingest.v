@@ -22,6 +22,7 @@ module ncs_ingest #(
     output reg  [LANES:0]       validity_write,
     output reg                  validity_half,
     input  wire [2*LANES+1:0]   window_busy,
+    input  wire [6*LANES+5:0]   read_position,
     output wire [LANES:0]       descriptor_valid,
     input  wire [LANES:0]       descriptor_ready,
     output wire [LANES:0]       descriptor_end,
@@ -276,13 +277,19 @@ module ncs_ingest #(
     reg [31:0] closing_of_level;
     reg        closing_known;
 
+    // A window whose older block is still being read takes validity, which
+    // the unit copied at its take, and body words below the unit's read.
+    wire no_window_word = d_validity || d_beat[6];
+
     always @(*) begin
         target_window = 1'b0;
         target_free   = 1'b0;
         for (k = 0; k <= LANES; k = k + 1) begin
             if (d_level == k[2:0]) begin
                 target_window = next_window[k];
-                target_free   = !window_busy[2*k + next_window[k]] && !pending[2*k + next_window[k]];
+                target_free   = !pending[2*k + next_window[k]]
+                             && (!window_busy[2*k + next_window[k]] || no_window_word
+                                 || (d_beat[5:0] < read_position[6*k +: 6]));
             end
         end
         closing_of_level = 32'd0;

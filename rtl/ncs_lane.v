@@ -14,6 +14,7 @@ module ncs_lane #(
     input  wire         validity_write,
     input  wire         validity_half,
     output reg  [1:0]   window_busy,
+    output wire [5:0]   read_position,
     input  wire         descriptor_valid,
     output wire         descriptor_ready,
     input  wire         descriptor_end,
@@ -47,6 +48,7 @@ module ncs_lane #(
     // validity flops
     reg [511:0] validity_a;
     reg [511:0] validity_b;
+    reg [511:0] validity;
 
     always @(posedge clk) begin
         if (validity_write && !write_window && !validity_half) begin
@@ -83,7 +85,7 @@ module ncs_lane #(
     reg [2:0]   token_depth;
     reg [7:0]   token_validity;
     reg [31:0]  token_closing;
-    reg         token_window;
+    reg         token_bank;
 
     wire [2:0] word_queued;
     wire       word_pop;
@@ -93,8 +95,10 @@ module ncs_lane #(
     wire [2:0] queued = word_queued + {2'b00, token_valid};
     wire slot_free = (queued < 3'd4) || ((queued == 3'd4) && word_pop);
 
+    // the ingest writes a word only behind the read, and its write takes the bank first
+    wire bank_taken   = window_write && (write_address[0] == read_address[0]);
     wire at_last      = (read_address == last_address);
-    wire read_issue   = active && slot_free;
+    wire read_issue   = active && slot_free && !bank_taken;
     wire block_done   = read_issue && at_last;
     wire take_block   = descriptor_valid && !descriptor_end && (!active || block_done);
     wire take_end     = descriptor_valid && descriptor_end && !active && slot_free;
@@ -130,6 +134,7 @@ module ncs_lane #(
     always @(posedge clk) begin
         if (take_block) begin
             window       <= descriptor_window;
+            validity     <= descriptor_window ? validity_b : validity_a;
             read_address <= 6'd0;
             last_address <= count_less_one[8:3];
             last_count   <= {1'b0, count_less_one[2:0]} + 4'd1;
@@ -150,9 +155,9 @@ module ncs_lane #(
         end
     end
 
-    // word token beside the window read
-    wire [511:0] validity = window ? validity_b : validity_a;
+    assign read_position = read_address;
 
+    // word token beside the window read
     always @(posedge clk) begin
         if (reset) begin
             token_valid <= 1'b0;
@@ -169,32 +174,32 @@ module ncs_lane #(
         token_depth    <= active ? depth : descriptor_depth;
         token_validity <= validity[8*read_address +: 8];
         token_closing  <= closing;
-        token_window   <= window;
+        token_bank     <= read_address[0];
     end
 
-    // windows
+    // windows, even words in A and odd words in B
     wire [255:0] read_a;
     wire [255:0] read_b;
 
-    wire read_a_issue = read_issue && !window;
-    wire read_b_issue = read_issue && window;
-    wire write_a = window_write && !write_window && !window_busy[0];
-    wire write_b = window_write && write_window && !window_busy[1];
+    wire       write_a    = window_write && !write_address[0];
+    wire       write_b    = window_write && write_address[0];
+    wire [5:0] write_slot = {write_window, write_address[5:1]};
+    wire [5:0] read_slot  = {window, read_address[5:1]};
 
     ncs_window_ram u_window_a (
         .clk        (clk),
-        .enable     (window_busy[0] ? read_a_issue : write_a),
+        .enable     (write_a || (read_issue && !read_address[0])),
         .write      (write_a),
-        .address    (window_busy[0] ? read_address : write_address),
+        .address    (write_a ? write_slot : read_slot),
         .write_data (write_data),
         .read_data  (read_a)
     );
 
     ncs_window_ram u_window_b (
         .clk        (clk),
-        .enable     (window_busy[1] ? read_b_issue : write_b),
+        .enable     (write_b || (read_issue && read_address[0])),
         .write      (write_b),
-        .address    (window_busy[1] ? read_address : write_address),
+        .address    (write_b ? write_slot : read_slot),
         .write_data (write_data),
         .read_data  (read_b)
     );
@@ -203,7 +208,7 @@ module ncs_lane #(
     // way into the queue, so those entries come out empty.
     integer j;
     reg [255:0] token_offsets;
-    wire [255:0] read_word = token_window ? read_b : read_a;
+    wire [255:0] read_word = token_bank ? read_b : read_a;
 
     always @(*) begin
         token_offsets[31:0] = read_word[31:0];

@@ -49,6 +49,10 @@ cost about 19,000 per level, so it needs a RAM behind a wrapper and another
 macro in the budgets. This is an architecture change and was not made. The
 throughput goal stays open with the figures above.
 
+The record "Window words freed by the read" later traced the leaf stalls to
+the window held until its last read, and closed both goals without a larger
+message store.
+
 How the rate is judged
 ----------------------
 

@@ -12,6 +12,8 @@ run record                     stage reached    WNS       TNS       hold    over
 03  03_trial_placement.rst     detailed place   -12.4 ps  -12.4 ps  n/a     n/a      n/a   46,900 um2, 237,712 cells
 04  04_own_checks.rst          global place     n/a       n/a       n/a     n/a      n/a   make test: 5 passed, 0 failed
 05  05_bench_quality.rst       RTL bench        n/a       n/a       n/a     n/a      n/a   98.7% lines, 27 of 30 mutants
+06  06_window_words.rst        synthesis        n/a       n/a       n/a     n/a      n/a   47,963 um2, 257,808 cells;
+                                                                                               1.000 and 1.000 beats/cycle
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold, overflow and DRC count come from the clock tree and routing, which no

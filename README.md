@@ -22,8 +22,8 @@ records them. Runs are described in [runs/](runs/README.rst).
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | WNS -12.4 ps, TNS -12.4 ps after detailed placement, ideal clocks | 03 |
 | register clock | 500 MHz | WNS +464 ps after detailed placement | 03 |
-| throughput | 1.0 input beat a cycle | 0.974 (workload), 0.937 (dense nulls), judged by the goals: **open** | 02 |
-| size | about 50,000 placed cells | 237,712 placed cells, 250,146 synthesized: **open** | 01, 03 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), judged by the goals | 06 |
+| size | about 50,000 placed cells | 237,712 placed cells at the trial, 257,808 synthesized since run 06: **open** | 01, 03, 06 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 03 |
 | core shape | 1.4:1 at 53% | 1.400:1, 359.9 x 257.0 um, 53.4% at placement | 03 |
 | SLVT share | at most 35% of cells | 18.4% at placement | 03 |
