@@ -52,7 +52,7 @@ Second review
 ===== ========= ============================================== ============================================= ==============================
 ID    severity  failing case                                   fix                                           covered by
 ===== ========= ============================================== ============================================= ==============================
-DR-9  serious   Raw leaf values had no store while the last    Two leaf windows of 64 x 256 in the          ``workload`` (a depth-1 block
+DR-9  serious   Raw leaf values had no store while the last    Two leaf windows of 64 x 256 in the           ``workload`` (a depth-1 block
                 lane decides their drops. A block whose only   compactor, ping-pong like the lanes'. They    whose children all belong to
                 children belong to its last entry stops the    add two ``fakeram7_64x256`` (20 macros) and   its last entry)
                 input for about 60 cycles in 132.              3,112 um2 to the floorplan.
@@ -70,11 +70,40 @@ DR-12 moderate  A control reset returns a command toggle to 0  While either rese
                 repeats the last command.
 ===== ========= ============================================== ============================================= ==============================
 
+Review of the shared windows
+----------------------------
+
+The change that lets a level's two windows share its macros by word parity,
+with the next block written behind the read, was reviewed against the
+requirements and the specification alone.
+
+===== ========= ============================================== ============================================= ==============================
+ID    severity  failing case                                   fix                                           covered by
+===== ========= ============================================== ============================================= ==============================
+DR-13 serious   Root blocks of 512, 1, 1 and 1 entries with    The specification now states the RTL's two    no bench run yet
+                empty lists. The specification held a window   window flags: held from the block's
+                from its descriptor to the take and also       acceptance to the take, busy from the take
+                freed it at its last read, so window 0 could   to the last read. The ingest writes no held
+                be freed at cycle 131 while the second short   window, and a dropped block sets no flag.
+                block was held in it, and the fourth block
+                written over it.
+DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring of 128 words a level with    no bench run yet
+                block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an
+                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the
+                511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead
+                one child, stops the input for 49 cycles at    of its unit. The bound is stated in the
+                every root block (about 0.85 beats a cycle).   specification, Throughput.
+DR-15 minor     If a word's validity bits were picked beside   The RTL picks each word's eight validity bits ``workload``, ``random``
+                its read data, a block taken at the last       with its read address, at the read. The       (blocks taken back to back)
+                word's read would give that word the next      specification now says so.
+                block's bits.
+===== ========= ============================================== ============================================= ==============================
+
 Status
 ------
 
-All twelve fixes are in the RTL and every functional bench run passes. The
-rate of one beat a cycle that DR-2 and DR-9 aim at is not yet reached: the
-``workload`` run gives 0.974 and ``dense_nulls`` 0.937, because a level still
-starts late at a stripe's start (see the specification, Throughput). The
-floorplan check of DR-8 passes at three lanes.
+The fixes of DR-1 to DR-13 and DR-15 are in the RTL and every functional
+bench run passes. With the shared windows, ``workload`` and ``dense_nulls``
+hold one beat a cycle. DR-14 stays open: no bench run holds the failing
+stripe yet, and the cases of DR-13 and DR-14 are still to be added to the
+bench. The floorplan check of DR-8 passes at three lanes.

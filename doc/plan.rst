@@ -256,7 +256,7 @@ reset          minimum length               clears
 ``rst_n``      8 ``clk`` cycles             ingest, lanes, compactor,
                                             encoders, buffers, packer, sticky
                                             errors, counters
-``axil_rst_n`` 4 ``axil_clk`` cycles         registers (to their reset
+``axil_rst_n`` 4 ``axil_clk`` cycles        registers (to their reset
                                             values) and AXI4-Lite transfers
 ============== ============================ =================================
 
@@ -299,7 +299,10 @@ and ``m_axis_tready`` always high, under these rate bounds:
 * Each level holds two blocks (ping-pong), so a level can lag its parent by
   one block without stopping the input. A window word is freed when it is
   read, so the next block of a window is written behind the read of the
-  older one.
+  older one. A level holds three blocks at most (one under read, one held,
+  one behind the read), so short blocks of one level that follow a full
+  block more closely than its 64 reads stop the input (design review,
+  DR-14).
 * The compactor keeps up to 8 values a cycle and writes one 256-bit word a
   cycle at most.
 * The PRESENT encoders take 8 bits a cycle. A LENGTH encoder takes 8 values a
@@ -346,9 +349,9 @@ side buffer       ``ncs_side_buffer`` 128 bits by 128, one region a stream
 output packer     ``ncs_packer``      stream choice, chunks, output skid buffer
 registers         ``ncs_regs``        AXI4-Lite in ``axil_clk``, errors and counters in
                                       ``clk``
-wrappers          ``ncs_window_ram``, ``ncs_buffer_ram``, ``ncs_clock_gate``,
-                  ``ncs_reset_sync``
-common            ``ncs_fifo``, ``ncs_skid_buffer``
+wrappers          ``ncs_window_ram``  ``ncs_buffer_ram``, ``ncs_clock_gate`` and
+                                      ``ncs_reset_sync`` as well
+common            ``ncs_fifo``        ``ncs_skid_buffer`` as well
 ================= =================== ==================================================
 
 Blocks and descriptors
@@ -360,7 +363,8 @@ When the block's last beat is accepted without fault it pushes a descriptor
 into the level's queue: the window, the entry count, the first offset, the
 closing offset and the stripe depth. A stripe end pushes an end descriptor
 into the queue of every list level below the depth and of the leaf. A
-dropped block leaves its window free.
+dropped block sets no flag, so its window keeps the state that the older
+block gave it.
 
 The two windows of a level share its two macros by word parity. Word ``i`` of
 window ``w`` is at address ``32w + i/2`` of macro A for even ``i`` and of
@@ -368,11 +372,16 @@ macro B for odd ``i``, so writes and reads of a level each alternate between
 the macros. The ingest's write comes first, and a read waits one cycle when it
 meets a write to the same macro.
 
-A window is held from its descriptor until the unit has taken it. The unit
-then copies the block's validity into a register of its own and reads the
-words from 0 up. While it does so, the ingest may write the window's validity
-and the body words below the unit's read address (word ``i`` once the read
-address is above ``i``). The window is free again once the last word is read.
+Each window has two flags. It is held from the acceptance of a block's last
+beat until the unit takes the block's descriptor, and busy from that take
+until the unit reads the block's last word. The ingest never writes a held
+window. The unit copies the block's validity into a register of its own at
+the take and reads the words from 0 up. While the window is busy, the ingest
+may write its validity and the body words below the unit's read address
+(word ``i`` once the read address is above ``i``). The window is free when
+it is neither held nor busy. A block taken at the read of the previous
+block's last word does not disturb that word, because each word's eight
+validity bits are picked with its read address.
 
 Drop messages
 ~~~~~~~~~~~~~

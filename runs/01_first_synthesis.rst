@@ -10,19 +10,19 @@ next to 15,256 um2 of macros, about 5.4 times the planned 50,000 cells and
 3.4 times the estimated 10,000 um2. The lock's size bar (1.5 times the 100,000
 cells of the limits file) is 150,000 cells.
 
-======================== ========= ========== =====================
-unit                     instances cells each cells in all
-======================== ========= ========== =====================
-``ncs_int_rle``          3         31,078     93,234
-``ncs_lane`` (own logic) 3         16,499     49,566
-``ncs_side_writer``      1         19,736     19,736
-``ncs_compactor``        1         15,163     15,163
+======================== ========= =========== =====================
+unit                     instances cells each  cells in all
+======================== ========= =========== =====================
+``ncs_int_rle``          3         31,078      93,234
+``ncs_lane`` (own logic) 3         16,499      49,566
+``ncs_side_writer``      1         19,736      19,736
+``ncs_compactor``        1         15,163      15,163
 ``ncs_skid_buffer``      several   up to 3,037 about 14,500
-``ncs_drop_decoder``     3         3,585      10,755
-``ncs_ingest``           1         6,373      6,373
-``ncs_bool_rle``         4         1,421      5,684
-``ncs_packer``           1         3,974      3,974
-======================== ========= ========== =====================
+``ncs_drop_decoder``     3         3,585       10,755
+``ncs_ingest``           1         6,373       6,373
+``ncs_bool_rle``         4         1,421       5,684
+``ncs_packer``           1         3,974       3,974
+======================== ========= =========== =====================
 
 Cause
 -----

@@ -4,25 +4,25 @@ The project's own checks on bad inputs
 Each check that the project writes was run once on an input made bad on
 purpose, to see it fail. None of the bad inputs is kept.
 
-============================== ========================================== ==========================================================
-check                          bad input                                  what it printed
-============================== ========================================== ==========================================================
-``scripts/floorplan_rules.tcl`` a copy of the placed database with        ``FAIL pin_sides 1 of 745 ports off their edge or layer
-                               ``s_axis_tdata[0]`` moved to the north      {s_axis_tdata[0] M5}``, exit 1
-                               edge
+=============================== ========================================== ==========================================================
+check                            bad input                                  what it printed
+=============================== ========================================== ==========================================================
+``scripts/floorplan_rules.tcl`` a copy of the placed database with         ``FAIL pin_sides 1 of 745 ports off their edge or layer
+                                ``s_axis_tdata[0]`` moved to the north     {s_axis_tdata[0] M5}``, exit 1
+                                edge
 ``scripts/floorplan_rules.tcl`` a copy of ``flow/config.mk`` with          ``FAIL signal_layers signals M2 to M8``, exit 1
-                               ``MAX_ROUTING_LAYER = M8``
-vector staleness               ``tb/vectors/workload.exp`` edited by      ``AssertionError: assert ['workload.exp'] == []``
-(``model/test_model.py``)      hand
-testbench                      a stand-in for ``ncs`` with one output     the first mismatch by stream, byte index, expected and
-                               byte flipped, ``s_axis_tready`` high       seen, and a BENCH FAIL for each of the other faults
-                               during reset, CONFIG kept through
-                               ``axil_rst_n``, a spurious clear after a
-                               control reset, a read accepted an edge
-                               late, payload changing while stalled, a
-                               wrong DATA byte count, input stalls and a
-                               duplicated output beat
-============================== ========================================== ==========================================================
+                                ``MAX_ROUTING_LAYER = M8``
+vector staleness                ``tb/vectors/workload.exp`` edited by      ``AssertionError: assert ['workload.exp'] == []``
+(``model/test_model.py``)       hand
+testbench                       a stand-in for ``ncs`` with one output     the first mismatch by stream, byte index, expected and
+                                byte flipped, ``s_axis_tready`` high       seen, and a BENCH FAIL for each of the other faults
+                                during reset, CONFIG kept through
+                                ``axil_rst_n``, a spurious clear after a
+                                control reset, a read accepted an edge
+                                late, payload changing while stalled, a
+                                wrong DATA byte count, input stalls and a
+                                duplicated output beat
+=============================== ========================================== ==========================================================
 
 The bench's stand-in could not show two rules from the ports: that an error
 and a clear in the same ``clk`` cycle leave the bit set, and that a clear and
