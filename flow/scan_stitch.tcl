@@ -2,8 +2,11 @@
 # The clk flops are cut into 15 bands of equal count from west to east. A
 # band's chain runs north through its western half and back south through
 # its eastern half, so that both ends lie near the scan pins on the south
-# edge. The axil_clk flops form the 16th chain. Each SI is still tied to its
-# own QN from the swap, and is moved to the previous flop's QN here.
+# edge. Within each half the flops go branch by branch of the clock tree (the
+# clock net at their pins, one for each gate), because every step from one
+# branch to another needs hold buffers for the skew between them. The
+# axil_clk flops form the 16th chain. Each SI is still tied to its own QN
+# from the swap, and is moved to the previous flop's QN here.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -98,7 +101,7 @@ foreach inst [$block getInsts] {
         error "scan_stitch: [$inst getName] is clocked from '$root'"
     }
     lassign [scan_center $inst] x y
-    dict lappend domain_flops $root [list $x $y $inst]
+    dict lappend domain_flops $root [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # clk bands, each a chain north then south
@@ -110,8 +113,8 @@ for {set band 0} {$band < $clk_chains} {incr band} {
     set last [expr {($band + 1) * $total / $clk_chains - 1}]
     set members [lrange $flops $first $last]
     set half [expr {[llength $members] / 2}]
-    set west [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    set west [lsort -index 3 [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]]
+    set east [lsort -decreasing -index 3 [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
     lappend ordered [concat $west $east]
 }
 set axil [dict get $domain_flops axil_clk]

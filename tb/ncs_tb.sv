@@ -36,6 +36,7 @@ module ncs_tb;
   real period_ns = 1.0;
   real skew_ns = 0.2;
   bit random_ready = 0;
+  bit slow_sink = 0;
 
   // clocks
   logic clk = 0;
@@ -619,10 +620,22 @@ module ncs_tb;
   end
 
   // sink ready
+  // The slow sink is closed for long random stretches and opens briefly, so
+  // that the units stop in the middle of their blocks while the input goes on.
+  int sink_left = 0;
+
   initial begin
     forever begin
       wait_clk();
-      m_axis_tready = random_ready ? ($urandom_range(99, 0) < 70) : 1'b1;
+      if (slow_sink) begin
+        if (sink_left == 0) begin
+          m_axis_tready = !m_axis_tready;
+          sink_left = m_axis_tready ? $urandom_range(12, 1) : $urandom_range(200, 20);
+        end
+        sink_left = sink_left - 1;
+      end else begin
+        m_axis_tready = random_ready ? ($urandom_range(99, 0) < 70) : 1'b1;
+      end
     end
   end
 
@@ -1090,6 +1103,16 @@ module ncs_tb;
       $display("NOTE %0d beats accepted in %0d cycles, below one a cycle (%0d stalled, first at line %0d)",
                beats_accepted, cycles, stall_cycles, first_stall_line + 2);
     end
+  endtask
+
+  // slow sink
+  task automatic run_slow_output();
+    slow_sink = 1;
+    run_vectors("slow_output");
+    $display("NOTE input held on %0d cycles for %0d beats", stall_cycles, beats_accepted);
+    check(stall_cycles > 2 * beats_accepted,
+          $sformatf("input held on only %0d cycles for %0d beats, so the sink did not hold it back",
+                    stall_cycles, beats_accepted));
   endtask
 
   // idle
@@ -1679,6 +1702,7 @@ module ncs_tb;
       "resets": run_resets();
       "registers": run_registers();
       "malformed": run_vectors("malformed");
+      "slow_output": run_slow_output();
       "rle": run_vectors("rle");
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
