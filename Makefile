@@ -62,3 +62,8 @@ picture:
 # the project's test command
 test:
 	bash scripts/test.sh
+
+# timing and size of a stage's database, e.g. make report STAGE=4_1_cts
+STAGE ?= 3_place
+report:
+	NCS_STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl NCS_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
