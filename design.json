@@ -46,7 +46,8 @@
       "+test=resets",
       "+test=registers",
       "+test=malformed",
-      "+test=rle"
+      "+test=rle",
+      "+test=slow_output"
     ]
   },
   "spec": "doc/plan.rst",

@@ -253,7 +253,7 @@ def test_case_round_trip(name):
 def test_case_budget(name):
     run, _, _ = generated(name)
     # a run of 4,000 beats takes about 50 ms in the RTL bench, so 8,000 keeps
-    # all eleven runs far inside the bench's time limit
+    # every run far inside the bench's time limit
     assert run.input_beats <= 8000
     if name in ("workload", "dense_nulls"):
         assert gen_vectors.output_cycles(run.ingest.outputs) < run.input_beats

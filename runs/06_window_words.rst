@@ -81,17 +81,18 @@ In the runs counted after the change (``workload``, ``dense_nulls`` and
 write into the same window (the leaf in ``random``), and at most 34 reads in
 a run waited for a write to the same macro (lanes 1 and 2 in ``workload``).
 
-Not covered
------------
+Covered since
+-------------
 
-No run of the bench brings the ingest's write up to a unit's read, so the
-bench passes with the read-position compare removed from the ingest. In a
-scratch copy of the bench with the sink ready one cycle in ten, that mutant
-failed ``workload`` and both ``random`` runs on DATA and PRESENT bytes, and
-the change passed ``workload``, ``dense_nulls``, both ``random`` runs and
-``malformed``. The bench needs a run with a slow sink to hold this. A read
-that ignores the ingest's write to the same macro fails four runs of the
-committed bench.
+When the change was made, no run of the bench brought the ingest's write up
+to a unit's read, and the bench passed with the read-position compare
+removed from the ingest. The ``slow_output`` run, written afterwards from the
+specification, holds the sink low for 20 to 200 cycles at a time over seven
+stripes with full blocks at every level. With the compare removed it fails
+(``column 503 DATA: byte 4560 expected 66 seen 68``), and with the compare
+removed at one level at a time it fails for each level, over 12 sink seeds
+each. A read that ignores the ingest's write to the same macro fails four
+runs of the bench.
 
 Timing was not run. The change adds two paths between units: the ingest's
 registered write flags into each unit's macro enables, and each unit's read
