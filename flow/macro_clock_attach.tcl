@@ -1,10 +1,11 @@
 # macro clock pins on the register tree
-# Each macro clock pin goes to the nearest net that lies one or two buffer
-# levels above the leaf nets, within the tree of the net that it was taken
-# from. A pin on a far net would arrive late through its own wire, so the
-# driver's distance decides. The macros are then clocked a level or two
-# ahead of their registers, which covers their input hold.
+# Each macro clock pin goes to the net highest in the tree, up to four buffer
+# levels above the leaf nets, whose driver lies within 40 um of the pin,
+# within the tree of the net that it was taken from. A pin on a far net would
+# arrive late through its own wire. The macros are then clocked ahead of their
+# registers, which covers most of their 50 ps input hold.
 set block [ord::get_db_block]
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 
 # each tree net with its height above the register leaves
 proc ncs_tree_heights {root} {
@@ -57,19 +58,25 @@ dict for {root_name pins} $::ncs_macro_clocks {
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
 
-        set chosen $root
+        # the highest level with a driver within reach, else the nearest
+        # net one level up
+        set chosen ""
         set best 1e18
-        foreach net $nets {
-            set level [dict get $height [$net getName]]
-            if {$level < 1 || $level > 2} {
-                continue
+        for {set wanted 4} {$wanted >= 1 && $chosen eq ""} {incr wanted -1} {
+            foreach net $nets {
+                if {[dict get $height [$net getName]] != $wanted} {
+                    continue
+                }
+                lassign [ncs_driver_location $net] found driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$found && $distance < $best && ($distance <= $reach || $wanted == 1)} {
+                    set best $distance
+                    set chosen $net
+                }
             }
-            lassign [ncs_driver_location $net] found driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$found && $distance < $best} {
-                set best $distance
-                set chosen $net
-            }
+        }
+        if {$chosen eq ""} {
+            set chosen $root
         }
         $iterm connect $chosen
         puts [format "macro_clock_attach: %s/%s on %s, %d levels above the leaves, driver %.1f um away" \
