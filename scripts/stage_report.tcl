@@ -1,7 +1,8 @@
 # timing and size of one stage's database, both corners, functional mode
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(NCS_STAGE)
-load_design $stage.odb $stage.sdc
+# the stage SDC is replaced by the functional one below
+load_design $stage.odb 1_synth.sdc
 
 set ::clock_tree_built [expr {![string match {[1-3]_*} $stage]}]
 source $::env(NCS_FUNC_SDC)
