@@ -88,6 +88,8 @@ export NCS_SLVT_LIMIT = 0.35
 # routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+# Clock nets stay on M5 to M7, where the tree's wire estimate (M5) holds.
+export MIN_CLK_ROUTING_LAYER = M5
 export POST_GLOBAL_ROUTE_TCL = $(NCS_ROOT)/flow/slvt_limit.tcl
 
 # reports
