@@ -3,9 +3,12 @@
 # levels above the leaf nets, whose driver lies within 40 um of the pin,
 # within the tree of the net that it was taken from. A pin on a far net would
 # arrive late through its own wire. The macros are then clocked ahead of their
-# registers, which covers most of their 50 ps input hold.
+# registers, which covers most of their 50 ps input hold. A pin with no such
+# net gets a buffer of its own.
 set block [ord::get_db_block]
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set ::ncs_macro_buffers 0
 
 # each tree net with its height above the register leaves
 proc ncs_tree_heights {root} {
@@ -58,8 +61,7 @@ dict for {root_name pins} $::ncs_macro_clocks {
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
 
-        # the highest level with a driver within reach, else the nearest
-        # net one level up
+        # the highest level with a driver within reach
         set chosen ""
         set best 1e18
         for {set wanted 4} {$wanted >= 1 && $chosen eq ""} {incr wanted -1} {
@@ -69,14 +71,40 @@ dict for {root_name pins} $::ncs_macro_clocks {
                 }
                 lassign [ncs_driver_location $net] found driver_x driver_y
                 set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$found && $distance < $best && ($distance <= $reach || $wanted == 1)} {
+                if {$found && $distance < $best && $distance <= $reach} {
                     set best $distance
                     set chosen $net
                 }
             }
         }
+
+        # Else a buffer of its own beside the pin, fed from the nearest net
+        # two levels up, so that the long wire loads no other sink.
         if {$chosen eq ""} {
-            set chosen $root
+            set feed $root
+            set best 1e18
+            foreach net $nets {
+                if {[dict get $height [$net getName]] != 2} {
+                    continue
+                }
+                lassign [ncs_driver_location $net] found driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$found && $distance < $best} {
+                    set best $distance
+                    set feed $net
+                }
+            }
+            set name "macro_clock_buffer_[incr ::ncs_macro_buffers]"
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set chosen [odb::dbNet_create $block "${name}_net"]
+            $chosen setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $chosen
+            set macro_box [[$block findInst $inst_name] getBBox]
+            set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+            $buffer setLocation [expr {$x + $side * 3 * [$block getDbUnitsPerMicron]}] $y
+            $buffer setPlacementStatus PLACED
+            dict set height [$chosen getName] 0
         }
         $iterm connect $chosen
         puts [format "macro_clock_attach: %s/%s on %s, %d levels above the leaves, driver %.1f um away" \
