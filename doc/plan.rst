@@ -464,8 +464,11 @@ the core area). The macros take 8 x 1556 + 12 x 234 = 15,256 um2. The plan's
 estimate of 10,000 um2 of cells gave about 47,700 um2 of core, 258 x 185 um.
 The trial synthesis gave about 32,000 um2 of cells, so the trial core is
 sized from a placed cell and tap area of 33,700 um2: (33,700 + 15,256) / 0.53
-= 92,400 um2, 359.9 x 257.0 um on the row and site grid. The outline is fixed
-again from the measured area at RTL freeze. Data flows west to east:
+= 92,400 um2, 359.9 x 257.0 um on the row and site grid. At RTL freeze
+(commit 9f2b5d8) the placed cells and taps take 35,305 um2, which gives
+(35,305 + 15,256) / 0.53 = 95,398 um2: a core of 365.9 x 261.4 um and a die
+of 370.2 x 265.7 um. The outline is fixed from the routed area, with the
+clock tree's hold buffers, before it joins the limits. Data flows west to east:
 
 ============== =============================================================
 band           contents
@@ -502,6 +505,28 @@ has passed the stripe end and holds nothing, and forced on by reset. Lanes
 beyond a stripe's depth stay gated. In idle only the ingest front, the
 registers and the gate enables are clocked.
 
+The macros' clock pins are taken off the nets before the tree is built and
+hung afterwards on the highest net of their own branch, up to four buffer
+levels above the leaf buffers, whose driver lies within 40 um of the pin. A
+pin with no such net gets a buffer of its own beside it, fed from two levels
+above the leaves. The ``axil_clk`` tree is three levels deep against about
+eight for ``clk``, so a chain of buffers at its root brings its mean arrival
+at SS within about 15 ps of the mean of ``clk`` before timing repair.
+
 Scan replaces plain flops by ``SDFH`` flops and stitches 16 chains by
-location, one clock domain to a chain, ``axil_clk`` on its own chain.
-``scan_en`` is also the test enable of every clock gate.
+location, one clock domain to a chain, ``axil_clk`` on its own chain. The
+``clk`` flops are cut into 15 bands of equal count from west to east, and
+each band's chain runs north through its western half and south through its
+eastern half, branch by branch of the tree, so that a chain crosses between
+gated branches only a few times. No chain ends on a flop that captures
+straight from the other clock. ``scan_en`` is also the test enable of every
+clock gate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f2b5d8, three lanes, with the shared windows of
+the design review's third round. Later RTL changes need a reason from a
+report, a review or a failing test, and are made as an ECO on the frozen
+design's database. The outline that 53% utilization gives at freeze is in
+Floorplan.

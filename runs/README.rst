@@ -14,8 +14,14 @@ run record                     stage reached    WNS       TNS       hold    over
 05  05_bench_quality.rst       RTL bench        n/a       n/a       n/a     n/a      n/a   98.7% lines, 27 of 30 mutants
 06  06_window_words.rst        synthesis        n/a       n/a       n/a     n/a      n/a   47,963 um2, 257,808 cells;
                                                                                                1.000 and 1.000 beats/cycle
+07  07_trial_clock_tree.rst    clock tree       -147.3 ps -29.8 ns  -109.7  n/a      n/a   36,302 um2, 269,177 cells
+                                                                    ps (FF)                (RTL of run 03)
+08  08_frozen_rtl.rst          detailed place   -17.2 ps  -69.3 ps  -10.6   n/a      n/a   35,305 um2, 257,316 cells
+                               (tree running)                       ps (FF)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
-Hold, overflow and DRC count come from the clock tree and routing, which no
-run has reached yet. ``placement.png`` is the trial run's placed database,
+Hold is the worst hold slack at FF. Overflow and DRC count come from
+routing, which no run has reached yet. From run 07 on, timing after the tree
+is read with the functional SDC by ``make report`` (placement parasitics,
+propagated clocks). ``placement.png`` is the placed database of run 08,
 instances coloured by module.

@@ -8,32 +8,44 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![placement of the trial run](runs/placement.png)
+![placed database, instances coloured by module](runs/placement.png)
 
-The design is **not signed off**. It has reached detailed placement; the
-clock tree, routing and the full `signoff` run are still to come.
+The design is **not signed off**. The RTL is frozen (see below). The full
+design has been placed and its clock tree is being built; routing, the GDS and the
+full `signoff` run have not been reached yet.
 
 ## Targets
 
-Figures come from commit d7f64af (RTL) with the flow of the commit that
-records them. Runs are described in [runs/](runs/README.rst).
+Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8,
+flow of the commit that records the run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | WNS -12.4 ps, TNS -12.4 ps after detailed placement, ideal clocks | 03 |
-| register clock | 500 MHz | WNS +464 ps after detailed placement | 03 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), judged by the goals | 06 |
-| size | about 50,000 placed cells | 237,712 placed cells at the trial, 257,808 synthesized since run 06: **open** | 01, 03, 06 |
-| macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 03 |
-| core shape | 1.4:1 at 53% | 1.400:1, 359.9 x 257.0 um, 53.4% at placement | 03 |
-| SLVT share | at most 35% of cells | 18.4% at placement | 03 |
-| bench runs | all pass | 11 of 11 pass, every stream byte for byte | 02 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05 |
-| routing layers | signals M1 to M7, supply M8 and M9 | set in the flow; not yet routed | |
-| setup and hold at SS and FF, IR drop, DRC, LVS, idle power | as the limits | not yet run | |
+| core clock | 1.0 GHz at SS | WNS -17.2 ps, TNS -69.3 ps after detailed placement, ideal clocks; clock tree built, hold repair not finished | 08 |
+| register clock | 500 MHz | met after detailed placement | 08 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls) | 06 |
+| size | about 50,000 placed cells | 257,808 synthesized, 257,316 placed with taps: **open** | 06, 08 |
+| macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 08 |
+| core shape | 1.4:1 at 53% | 1.400:1, 362.9 x 259.2 um, 53.8% at placement | 08 |
+| SLVT share | at most 35% of cells | 19.3% at placement | 08 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`) | 08 |
+| bench runs | all pass | 12 of 12 pass, every stream byte for byte | 06 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05, 06 |
+| routing layers | signals M1 to M7, supply M8 and M9 | set in the flow (clock nets M5 to M7); not yet routed | |
+| setup and hold at SS and FF, IR drop, DRC, LVS, power, idle power | as the limits | not yet run | |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
+
+## RTL freeze
+
+The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). Its placed
+cells and taps take 35,305 um2 and the macros 15,256 um2, so 53%
+utilization gives a core of 95,398 um2: 365.9 x 261.4 um at 1.4:1, and a die
+of 370.2 x 265.7 um with the 2.16 um margin (run 08). The clock tree's hold
+buffers add to the cell area (6% on the trial tree, run 07), so the outline
+is fixed again from the routed area before it joins the limits.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -54,8 +66,18 @@ placed database and the floorplan rules. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
     make place         # floorplan, grid, scan swap, placement
+    make cts           # scan stitching, clock tree, macro clocks, repair
+    make route         # global and detailed routing
+    make finish        # fill and GDS
+    make report STAGE=4_1_cts   # slack at both corners, clock means, size
+    make own_checks    # the project's own checks on the final database
     make floorplan_rules
     make picture
+
+The whole sign-off, from a clean build to GDS, the `signoff` command in both
+modes at every corner (with `--record`) and the project's own checks:
+
+    make signoff
 
 `build/` holds every result and may be a link to a cache folder. Vectors
 for the bench come from `python3 model/gen_vectors.py` (committed, and
@@ -71,24 +93,27 @@ checked for staleness by the model's tests).
 | `tests/cases/` | the bench's cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and hooks |
-| `scripts/` | floorplan rules, layout picture |
+| `scripts/` | the project's own checks (utilization, SLVT share, floorplan rules, scan chains, unknowns after reset, idle power, rebank latency), stage report, layout picture |
 | `signoff/` | configuration, locked limits, pending misses |
 | `doc/` | specification, interface reference, design review |
 | `runs/` | run table and records |
 
 ## Open items
 
-Every known miss is in `signoff/pending` with its figure:
+Every known miss that `signoff` judges is in `signoff/pending` with its
+figure. Beside it:
 
-- Throughput misses one beat a cycle near stripe starts, because a level can
-  start a block only when it is whole and decided by its parent, and the
-  message queues between levels are too short to let a level run a block
-  ahead (runs/02_throughput.rst).
-- The design is about five times the planned cell count. The LENGTH encoders
-  and the side writer were reduced; the lanes, compactor and 295-bit message
-  paths were not (runs/01_first_synthesis.rst).
-- Coverage (98.7% of lines, 96.8% of branches) and mutants (27 of 30, and
-  20 of 20 in control logic) pass; three mutants survive, listed with their
-  reasons in runs/05_bench_quality.rst.
-- Clock tree, routing, scan stitching, power, IR drop, DRC and LVS have not
-  been run.
+- The design is about five times the planned cell count (257,808 cells
+  against about 50,000 and a bar of 150,000). The LENGTH encoders and the
+  side writer were reduced; the lanes, compactor and 295-bit message paths
+  were not (runs/01_first_synthesis.rst).
+- A level holds three blocks at most, so short blocks of one level that
+  follow a full block closely can stop the input (design review, DR-14, about
+  0.85 beats a cycle in the worst case found). No bench run holds that case
+  yet.
+- Routing, GDS, the full `signoff` run, power, idle power, IR drop, DRC and
+  LVS have not been run, and `make signoff` has not yet run from start to
+  end. The project's own checks were written and each was seen to fail on a
+  bad input, but they have not run on a final database.
+- Three mutants survive, listed with their reasons in
+  runs/05_bench_quality.rst.
