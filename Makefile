@@ -25,7 +25,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture test
+.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture test report own_checks signoff
 
 synth floorplan place cts route finish: stale
 	$(ORFS) $@
@@ -67,3 +67,17 @@ test:
 STAGE ?= 3_place
 report:
 	NCS_STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl NCS_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# the project's own checks, on the final database unless STAGE is given
+own_checks:
+	bash scripts/own_checks.sh $(if $(filter-out 3_place,$(STAGE)),$(STAGE),6_final)
+
+# the whole sign-off: the level from a clean build to GDS, the signoff
+# command in both modes at all corners, and the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) finish
+	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
+	status=$$?; \
+	bash scripts/own_checks.sh 6_final || status=1; \
+	exit $$status
