@@ -25,13 +25,16 @@ STAGE_INPUTS = \
 	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts route finish floorplan_rules stale clean picture test report own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report own_checks signoff
 
 synth floorplan place cts route finish: stale
 	$(ORFS) $@
 
 place_gp: stale
 	$(ORFS) 3_3_place_gp
+
+grt: stale
+	$(ORFS) grt
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'
