@@ -56,6 +56,26 @@ wires at M5's resistance), left 143 endpoints and -26.2 ps, the worst at
    final | 0 | 635 | 33 | 6 | 5 | +0.0% | -26.229 | -42896.3 | -418.9 | 143 | scan_out[8]
 
 Hold repair then found 6,328 endpoints, the worst -184.5 ps at
-``u_side_writer/stream[0].ending`` (D pin), and was still running when this
-record was written. Its result, the functional-mode report of the tree and
-routing are not in this record.
+``u_side_writer/stream[0].ending`` (D pin), and inserted 6,194 hold buffers
+in about 40 minutes, to +10.0 ps in the flow's view. The stage took 69
+minutes.
+
+``make report STAGE=4_1_cts`` reads the same database with the functional
+SDC and the platform's wire values for every net, clocks included:
+
+.. code-block:: text
+
+   stage_report: 4_1_cts slow setup WNS -76.5 ps TNS -19681.0 ps, hold WNS -8.1 ps TNS -71.4 ps
+   stage_report: 4_1_cts fast setup WNS 141.4 ps TNS 0.0 ps, hold WNS -88.9 ps TNS -37269.2 ps
+   stage_report: 4_1_cts mean arrival clk 629.5 ps slow, 409.1 ps fast
+   stage_report: 4_1_cts mean arrival axil_clk 605.4 ps slow, 357.2 ps fast
+   stage_report: 4_1_cts 277257 standard cells, 37547 um2, SLVT 17.3%
+
+The two views differ in the clock wires (M5's 19 ohm/um in the flow, 51 in
+the platform's estimate); routing on M5 to M7 and extraction decide. The
+worst setup paths in this view end in the output skid buffer
+(``u_packer/output_buffer/spare_data``, -76.5 ps), and the worst hold paths
+at the write data of ``u_data_buffer/u_bank0_slice1``, whose write clock
+hangs on a buffer of its own fed from 97 um away and arrives late
+(-88.9 ps at FF). Macro clocks fed from far therefore stay a weakness of the
+tree. Routing had not finished when this record was written.

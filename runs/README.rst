@@ -17,7 +17,9 @@ run record                     stage reached    WNS       TNS       hold    over
 07  07_trial_clock_tree.rst    clock tree       -147.3 ps -29.8 ns  -109.7  n/a      n/a   36,302 um2, 269,177 cells
                                                                     ps (FF)                (RTL of run 03)
 08  08_frozen_rtl.rst          detailed place   -17.2 ps  -69.3 ps  -10.6   n/a      n/a   35,305 um2, 257,316 cells
-                               (tree running)                       ps (FF)
+                                                                    ps (FF)
+08  08_frozen_rtl.rst          clock tree       -76.5 ps  -19.7 ns  -88.9   n/a      n/a   37,547 um2, 277,257 cells
+                                                                    ps (FF)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. Overflow and DRC count come from

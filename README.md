@@ -11,7 +11,7 @@ macros.
 ![placed database, instances coloured by module](runs/placement.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The full
-design has been placed and its clock tree is being built; routing, the GDS and the
+design has been placed and its clock tree built and repaired; routing, the GDS and the
 full `signoff` run have not been reached yet.
 
 ## Targets
@@ -21,13 +21,13 @@ flow of the commit that records the run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | WNS -17.2 ps, TNS -69.3 ps after detailed placement, ideal clocks; clock tree built, hold repair not finished | 08 |
+| core clock | 1.0 GHz at SS | WNS -17.2 ps, TNS -69.3 ps after detailed placement, ideal clocks; after the clock tree and repair -76.5 ps setup at SS and -88.9 ps hold at FF in the functional SDC with estimated clock wires | 08 |
 | register clock | 500 MHz | met after detailed placement | 08 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls) | 06 |
 | size | about 50,000 placed cells | 257,808 synthesized, 257,316 placed with taps: **open** | 06, 08 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 08 |
 | core shape | 1.4:1 at 53% | 1.400:1, 362.9 x 259.2 um, 53.8% at placement | 08 |
-| SLVT share | at most 35% of cells | 19.3% at placement | 08 |
+| SLVT share | at most 35% of cells | 19.3% at placement, 18.1% after the tree | 08 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`) | 08 |
 | bench runs | all pass | 12 of 12 pass, every stream byte for byte | 06 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05, 06 |
