@@ -79,3 +79,28 @@ at the write data of ``u_data_buffer/u_bank0_slice1``, whose write clock
 hangs on a buffer of its own fed from 97 um away and arrives late
 (-88.9 ps at FF). Macro clocks fed from far therefore stay a weakness of the
 tree. Routing had not finished when this record was written.
+Global routing
+--------------
+
+``make grt`` at 8 threads on the tree's database, with clock nets on M5 to
+M7. The first global route had no overflow after its extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2005030       1066488           53.19%             0 /  0 /  0
+   M3             2814671       1053658           37.43%             0 /  0 /  0
+   M4             2168395        758429           34.98%             0 /  0 /  0
+   M5             2244185        274524           12.23%             0 /  0 /  0
+   M6             1576524        286527           18.17%             0 /  0 /  0
+   M7             1687229         21303            1.26%             0 /  0 /  0
+   Total         12496034       3460929           27.70%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2483632 um
+
+Repair on the global route's parasitics (flow's view) took setup from
+-25.1 ps at 2,605 endpoints to +0.2 ps, and hold from -23.1 ps at 1,160
+endpoints to -1.0 ps at one endpoint
+(``g_lane[2].u_lane/g_decoder.u_decoder/odd_queue[0][110]``), where it
+stopped gaining. The stage had not written its database when this record was
+written, so the functional-mode report, antenna repair and detailed routing
+of this run are not in it. M7 carries little, and M2 is the busiest layer.

@@ -20,10 +20,12 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     ps (FF)
 08  08_frozen_rtl.rst          clock tree       -76.5 ps  -19.7 ns  -88.9   n/a      n/a   37,547 um2, 277,257 cells
                                                                     ps (FF)
+08  08_frozen_rtl.rst          global route     +0.2 ps   0         -1.0 ps 0        n/a   flow's view, repair not
+                                                                                           finished
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
-Hold is the worst hold slack at FF. Overflow and DRC count come from
-routing, which no run has reached yet. From run 07 on, timing after the tree
+Hold is the worst hold slack at FF. No run has reached detailed routing, so
+there is no DRC count yet. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run 08,
 instances coloured by module.

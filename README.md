@@ -11,7 +11,8 @@ macros.
 ![placed database, instances coloured by module](runs/placement.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The full
-design has been placed and its clock tree built and repaired; routing, the GDS and the
+design has been placed, its clock tree built and repaired, and globally
+routed with no overflow; detailed routing, the GDS and the
 full `signoff` run have not been reached yet.
 
 ## Targets
@@ -31,7 +32,7 @@ flow of the commit that records the run.
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`) | 08 |
 | bench runs | all pass | 12 of 12 pass, every stream byte for byte | 06 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05, 06 |
-| routing layers | signals M1 to M7, supply M8 and M9 | set in the flow (clock nets M5 to M7); not yet routed | |
+| routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 (clock nets M5 to M7), no overflow, 27.7% usage | 08 |
 | setup and hold at SS and FF, IR drop, DRC, LVS, power, idle power | as the limits | not yet run | |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
@@ -111,7 +112,7 @@ figure. Beside it:
   follow a full block closely can stop the input (design review, DR-14, about
   0.85 beats a cycle in the worst case found). No bench run holds that case
   yet.
-- Routing, GDS, the full `signoff` run, power, idle power, IR drop, DRC and
+- Detailed routing, GDS, the full `signoff` run, power, idle power, IR drop, DRC and
   LVS have not been run, and `make signoff` has not yet run from start to
   end. The project's own checks were written and each was seen to fail on a
   bad input, but they have not run on a final database.
