@@ -104,3 +104,20 @@ endpoints to -1.0 ps at one endpoint
 stopped gaining. The stage had not written its database when this record was
 written, so the functional-mode report, antenna repair and detailed routing
 of this run are not in it. M7 carries little, and M2 is the busiest layer.
+
+Idle power
+----------
+
+``scripts/idle_power.sh`` on the placed netlist (``3_place``, before the
+tree), with the bench's ``idle`` and ``workload`` runs recorded on the RTL
+and replayed on the netlist (every output matched), at TT with the
+placement's wire estimate:
+
+.. code-block:: text
+
+   FIGURE idle_power_pct 22.39 (at most 15.0), idle 4.226 mW, full load 18.876 mW of standard cells, TT, placement estimate, pins annotated 99.9% and 99.9%: FAIL
+
+The figure misses the specification's 15% and stands in ``signoff/pending``
+under ``idle_power``. It has no clock tree yet, whose buffers run in idle as
+well, so the ratio on the final netlist is expected to be higher. Which
+ungated registers draw the idle power was not yet broken down.
