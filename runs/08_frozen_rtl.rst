@@ -101,9 +101,12 @@ Repair on the global route's parasitics (flow's view) took setup from
 -25.1 ps at 2,605 endpoints to +0.2 ps, and hold from -23.1 ps at 1,160
 endpoints to -1.0 ps at one endpoint
 (``g_lane[2].u_lane/g_decoder.u_decoder/odd_queue[0][110]``), where it
-stopped gaining. The stage had not written its database when this record was
-written, so the functional-mode report, antenna repair and detailed routing
-of this run are not in it. M7 carries little, and M2 is the busiest layer.
+stopped gaining. It went on inserting hold buffers without gain (744 more
+over 1,000 iterations, slack unchanged), so the run was stopped by hand
+before it wrote its database. The functional-mode report at global route,
+antenna repair and detailed routing are therefore not in this record. The
+endpoint's hold path and a bound on the repair's iterations are the next
+step before this stage is run again. M7 carries little, and M2 is the busiest layer.
 
 Idle power
 ----------

@@ -20,8 +20,8 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     ps (FF)
 08  08_frozen_rtl.rst          clock tree       -76.5 ps  -19.7 ns  -88.9   n/a      n/a   37,547 um2, 277,257 cells
                                                                     ps (FF)
-08  08_frozen_rtl.rst          global route     +0.2 ps   0         -1.0 ps 0        n/a   flow's view, repair not
-                                                                                           finished
+08  08_frozen_rtl.rst          global route     +0.2 ps   0         -1.0 ps 0        n/a   flow's view; stopped in
+                                                                                           hold repair, no database
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. No run has reached detailed routing, so
