@@ -12,7 +12,8 @@ macros.
 
 The design is **not signed off**. The RTL is frozen (see below). The full
 design has been placed, its clock tree built and repaired, and globally
-routed with no overflow; detailed routing, the GDS and the
+routed with no overflow (that stage was stopped in its hold repair before it
+wrote a database); detailed routing, the GDS and the
 full `signoff` run have not been reached yet.
 
 ## Targets
