@@ -115,8 +115,8 @@ figure. Beside it:
   0.85 beats a cycle in the worst case found). No bench run holds that case
   yet.
 - Idle standard-cell power is 22.4% of full load on the placed netlist
-  (limit 15%, `idle_power` in `signoff/pending`); the ungated part draws more
-  than planned and has not been broken down yet.
+  (limit 15%, `idle_power` in `signoff/pending`). It has not been broken
+  down by unit yet.
 - Detailed routing, GDS, the full `signoff` run, power, IR drop, DRC and
   LVS have not been run, and `make signoff` has not yet run from start to
   end. The project's own checks were written; they have not run on a final
