@@ -108,19 +108,29 @@ antenna repair and detailed routing are therefore not in this record. The
 endpoint's hold path and a bound on the repair's iterations are the next
 step before this stage is run again. M7 carries little, and M2 is the busiest layer.
 
-Idle power
-----------
+Own checks after the tree
+-------------------------
 
-``scripts/idle_power.sh`` on the placed netlist (``3_place``, before the
-tree), with the bench's ``idle`` and ``workload`` runs recorded on the RTL
-and replayed on the netlist (every output matched), at TT with the
-placement's wire estimate:
+The project's own scripts on a copy of the tree's database (``4_1_cts``):
 
 .. code-block:: text
 
-   FIGURE idle_power_pct 22.39 (at most 15.0), idle 4.226 mW, full load 18.876 mW of standard cells, TT, placement estimate, pins annotated 99.9% and 99.9%: FAIL
+   FIGURE utilization_pct 56.14 (52.0 to 54.0), core 1.400:1, 362.9 x 259.2 um: FAIL
+   FIGURE slvt_share_pct 18.15 (at most 35.0), 48,078 of 264,920 cells: pass
+   FIGURE x_after_reset_unknown 0 (rst_n alone, axil_rst_n alone, both): pass
+   FIGURE scan_chains_failing 0 (4_1_cts, 16 chains of 2787 or 2788 flops and one of 67, build 361 s, shift 0 s): pass
+   FIGURE idle_power_pct 7.30 (at most 15.0), idle 7.997 mW, full load 109.604 mW of standard cells, TT, placement estimate, pins annotated 99.9% and 99.9%: pass
 
-The figure misses the specification's 15% and stands in ``signoff/pending``
-under ``idle_power``. It has no clock tree yet, whose buffers run in idle as
-well, so the ratio on the final netlist is expected to be higher. Which
-ungated registers draw the idle power was not yet broken down.
+Utilization misses because the core was sized from the placed area and the
+clock tree, hold and repair buffers came after it; the miss stands under
+``utilization`` in ``signoff/pending``. Idle power is read with the bench's
+``idle`` and ``workload`` runs recorded on the RTL and replayed on the
+netlist with every output matched, at TT, with the placement's wire estimate
+and no SPEF.
+
+An earlier reading of idle power on the placed netlist, before the tree,
+gave 22.4%. It was wrong: each gated clock there is one unbuffered net from
+an ICGx1 to about 10,000 flops, and OpenSTA limits a pin's activity by its
+slew, so the gated flops' clock pins were counted at 3.7e7 toggles a second
+instead of the simulated 1.84e9, which shrank full load to 18.9 mW. Idle
+power is therefore read only on a database with a built tree.

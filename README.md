@@ -34,7 +34,8 @@ flow of the commit that records the run.
 | bench runs | all pass | 12 of 12 pass, every stream byte for byte | 06 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05, 06 |
 | routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 (clock nets M5 to M7), no overflow, 27.7% usage | 08 |
-| idle power | at most 15% of full load (standard cells) | 22.4% on the placed netlist, before the tree: **open** | 08 |
+| idle power | at most 15% of full load (standard cells) | 7.30% after the clock tree (TT, placement wire estimate, no SPEF) | 08 |
+| utilization | 53% | 56.1% after the clock tree: **open** | 08 |
 | setup and hold at SS and FF with extraction, IR drop, DRC, LVS, power | as the limits | not yet run | |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
@@ -114,12 +115,11 @@ figure. Beside it:
   follow a full block closely can stop the input (design review, DR-14, about
   0.85 beats a cycle in the worst case found). No bench run holds that case
   yet.
-- Idle standard-cell power is 22.4% of full load on the placed netlist
-  (limit 15%, `idle_power` in `signoff/pending`). It has not been broken
-  down by unit yet.
+- Utilization is 56.1% after the clock tree, because its buffers came after
+  the core was sized (`utilization` in `signoff/pending`).
 - Detailed routing, GDS, the full `signoff` run, power, IR drop, DRC and
   LVS have not been run, and `make signoff` has not yet run from start to
-  end. The project's own checks were written; they have not run on a final
-  database.
+  end. The project's own checks were each seen to fail on a bad input and
+  have run on the tree's database, not on a final one.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
