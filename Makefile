@@ -22,12 +22,20 @@ STAGE_INPUTS = \
 	$(RESULTS)/2_1_floorplan.odb:constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/slvt_limit.tcl \
-	$(RESULTS)/5_1_grt.odb:flow/slvt_limit.tcl \
+	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
 .PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report own_checks signoff
 
-synth floorplan place cts route finish: stale
+synth floorplan place cts: stale
+	$(ORFS) $@
+
+# Detailed routing is most of the run and has the machine to itself, so
+# route and finish run at ROUTE_CORES threads. Both counts are fixed, since
+# the router's result depends on its thread count.
+ROUTE_CORES ?= 12
+route finish: NUM_CORES = $(ROUTE_CORES)
+route finish: stale
 	$(ORFS) $@
 
 place_gp: stale
@@ -79,6 +87,7 @@ own_checks:
 # command in both modes at all corners, and the project's own checks
 signoff:
 	$(MAKE) clean
+	$(MAKE) grt
 	$(MAKE) finish
 	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
 	status=$$?; \

@@ -80,17 +80,17 @@ requirements and the specification alone.
 ===== ========= ============================================== ============================================= ==============================
 ID    severity  failing case                                   fix                                           covered by
 ===== ========= ============================================== ============================================= ==============================
-DR-13 serious   Root blocks of 512, 1, 1 and 1 entries with    The specification now states the RTL's two    no bench run yet
-                empty lists. The specification held a window   window flags: held from the block's
-                from its descriptor to the take and also       acceptance to the take, busy from the take
-                freed it at its last read, so window 0 could   to the last read. The ingest writes no held
+DR-13 serious   Root blocks of 512, 1, 1 and 1 entries with    The specification now states the RTL's two    ``rle`` (after its own
+                empty lists. The specification held a window   window flags: held from the block's           stripes, root blocks of 512,
+                from its descriptor to the take and also       acceptance to the take, busy from the take    1, 1 and 1 empty lists at
+                freed it at its last read, so window 0 could   to the last read. The ingest writes no held   depth 3 and 1)
                 be freed at cycle 131 while the second short   window, and a dropped block sets no flag.
                 block was held in it, and the fourth block
                 written over it.
-DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring of 128 words a level with    no bench run yet
-                block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an
-                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the
-                511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead
+DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring of 128 words a level with    ``rle`` (then eight root
+                block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an     blocks of the failing stripe):
+                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.771 beats a cycle, about 84
+                511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead    stalled cycles a root block
                 one child, stops the input for 49 cycles at    of its unit. The bound is stated in the
                 every root block (about 0.85 beats a cycle).   specification, Throughput.
 DR-15 minor     If a word's validity bits were picked beside   The RTL picks each word's eight validity bits ``workload``, ``random``
@@ -104,6 +104,18 @@ Status
 
 The fixes of DR-1 to DR-13 and DR-15 are in the RTL and every functional
 bench run passes. With the shared windows, ``workload`` and ``dense_nulls``
-hold one beat a cycle. DR-14 stays open: no bench run holds the failing
-stripe yet, and the cases of DR-13 and DR-14 are still to be added to the
-bench. The floorplan check of DR-8 passes at three lanes.
+hold one beat a cycle. After its own stripes, the ``rle`` run plays the
+stripes of DR-13 and DR-14 (test cases ``window_flags`` and
+``short_blocks``) with the source always valid and the sink always ready, and
+checks every output byte against the reference model. The floorplan check of
+DR-8 passes at three lanes.
+
+DR-14 stays open. Its stripe runs at 0.771 beats a cycle
+(``short_blocks_beats_per_cycle``), with the input held once at every root
+block for 82 to 86 cycles, 674 cycles over eight root blocks. The review's 49
+cycles assumed that the compactor reads the full leaf block from its arrival.
+In this stripe each level can decide its block only from its parent's message
+for the last word, so the compactor starts later. The specification states no
+rate for this case, so the bench checks only that the input stops, as the
+three-block limit requires. Sign-off holds the figure to one beat a cycle, the
+requirement's rate, and it stands there as an open miss.

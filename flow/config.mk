@@ -90,7 +90,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 # Clock nets stay on M5 to M7, where the tree's wire estimate (M5) holds.
 export MIN_CLK_ROUTING_LAYER = M5
-export POST_GLOBAL_ROUTE_TCL = $(NCS_ROOT)/flow/slvt_limit.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(NCS_ROOT)/flow/post_grt.tcl
 
 # reports
 # The stock metrics take about 15 minutes a stage at this size. Timing is

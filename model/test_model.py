@@ -255,7 +255,7 @@ def test_case_budget(name):
     # a run of 4,000 beats takes about 50 ms in the RTL bench, so 8,000 keeps
     # every run far inside the bench's time limit
     assert run.input_beats <= 8000
-    if name in ("workload", "dense_nulls"):
+    if name in ("workload", "dense_nulls", "short_blocks"):
         assert gen_vectors.output_cycles(run.ingest.outputs) < run.input_beats
 
 
@@ -303,6 +303,37 @@ def test_rle_case_reaches_encoder_cases():
     wanted |= {("byte_run", n) for n in (3, 4, 10, 127, 128, 129, 130)}
     wanted |= {("literal", n) for n in range(1, 9)}
     assert wanted <= seen
+
+
+def stripe_blocks(stimulus):
+    stripes = [[]]
+    words = 0
+    for line in stimulus.splitlines():
+        if not line.startswith("beat "):
+            continue
+        _, tag, last, keep, _ = line.split()
+        tag = int(tag, 16)
+        if tag == model.TAG_STRIPE_END:
+            stripes.append([])
+        elif tag in (4, 5, 6, 7, model.TAG_LEAF_VALUES):
+            words += int(keep, 16).bit_length() // 4 if last == "1" else model.WORDS_PER_BEAT
+            if last == "1":
+                entries = words if tag == model.TAG_LEAF_VALUES else words - 1
+                stripes[-1].append((tag, entries))
+                words = 0
+    return stripes[:-1]
+
+
+def test_window_flags_case_sends_short_root_blocks():
+    _, stimulus, _ = generated("window_flags")
+    short_roots = [(4, 512), (4, 1), (4, 1), (4, 1)]
+    assert stripe_blocks(stimulus) == [short_roots, short_roots, short_roots + [(4, 1), (9, 2)]]
+
+
+def test_short_blocks_case_puts_three_short_leaf_blocks_behind_each_full_one():
+    _, stimulus, _ = generated("short_blocks")
+    root = [(4, 512), (5, 512), (6, 512), (9, 512), (9, 1), (6, 1), (9, 1), (5, 1), (6, 1), (9, 1)]
+    assert stripe_blocks(stimulus) == [root * 8]
 
 
 IN_RECORD = re.compile(

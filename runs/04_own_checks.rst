@@ -36,3 +36,29 @@ in ``signoff/pending``), the flow to global placement, ``signoff --early`` on
 ``3_3_place_gp.odb`` (lock, placement, exceptions, constrained and sdc pass)
 and the floorplan rules. The same command from a fresh clone with an empty
 HOME, through ``.ci/run``, gave ``5 passed, 0 failed`` in about 35 minutes.
+
+Checks on the layout database
+-----------------------------
+
+The checks that read a database or a netlist of the flow were each run once
+on a copy made bad on purpose, from the trial placement's database and its
+stitched netlist. The copies were made by short odb and Python edits in the
+build folder and are not kept.
+
+=============================== ========================================== ==========================================================
+check                           bad input                                  what it printed
+=============================== ========================================== ==========================================================
+``scripts/utilization.tcl``     every INVx1, NOR2x1 and AO21x1 removed     ``utilization_pct`` 47.97, outside 52.0 to 54.0: FAIL
+``scripts/slvt_share.tcl``      every RVT cell swapped to its SLVT twin    ``slvt_share_pct`` 81.2, over 35.0: FAIL
+``scripts/x_after_reset.sh``    a netlist whose reset synchronizer output  320 unknown control outputs after reset: FAIL
+                                is forced to X
+``scripts/scan_chains.sh``      one flop's SI tied low                     the chain through it fails: FAIL
+``scripts/scan_chains.sh``      the SI pins of two neighbouring flops      the chain through them fails: FAIL
+                                swapped
+``scripts/scan_chains.sh``      one flop's SE tied low                     ``SCAN FAIL: chain 15 of 2651 flops, 1358 of 2668 bits
+                                                                           wrong``, ``scan_chains_failing 1``: FAIL
+``scripts/idle_power.sh``       the idle and workload activity files       ``idle_power_pct`` 446.7, over 15.0: FAIL
+                                swapped
+``scripts/rebank_latency.sh``   one more register stage on the buffer      the latency bench fails: FAIL
+                                read data
+=============================== ========================================== ==========================================================

@@ -35,6 +35,11 @@ reason = "scan flops are swapped and stitched into chains after placement"
 figure = "bench_dense_beats_per_cycle"
 min = 1.0
 
+# the short-block stripe of the design review (DR-14) is held to the same rate
+[[goal]]
+figure = "bench_short_blocks_beats_per_cycle"
+min = 1.0
+
 [power]
 mode = "func"
 workload = "test=workload"

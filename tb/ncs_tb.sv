@@ -332,6 +332,7 @@ module ncs_tb;
   task automatic load_stimulus(input string path);
     int file;
     string line;
+    stimulus.delete();
     file = $fopen(path, "r");
     check(file != 0, $sformatf("cannot open %s", path));
     while ($fgets(line, file) > 0) begin
@@ -518,6 +519,7 @@ module ncs_tb;
   endfunction
 
   // core side monitor
+  bit powered = 0;
   bit output_stalled = 0;
   logic [304:0] output_held = '0;
 
@@ -569,10 +571,15 @@ module ncs_tb;
     output_held = {m_axis_tdata_q, m_axis_tkeep_q, m_axis_tdest_q, m_axis_tlast_q};
 
     // output beats
+    // From a random start the outputs are not judged until the power-on reset
+    // has acted (the fifth edge, as for m_axis_tvalid above).
+    if (cycle >= 5) begin
+      powered = 1;
+    end
     if (m_axis_tvalid_q && output_forbidden && cycle > core_rise + 3) begin
       fail($sformatf("output beat while idle (tdest %04h)", m_axis_tdest_q));
     end
-    if (m_axis_tvalid_q && m_axis_tready) begin
+    if (m_axis_tvalid_q && m_axis_tready && powered) begin
       output_beats = output_beats + 1;
       if (compare_armed) begin
         take_output_beat();
@@ -1103,6 +1110,19 @@ module ncs_tb;
       $display("NOTE %0d beats accepted in %0d cycles, below one a cycle (%0d stalled, first at line %0d)",
                beats_accepted, cycles, stall_cycles, first_stall_line + 2);
     end
+  endtask
+
+  // short blocks behind full ones
+  task automatic run_short_blocks();
+    beats_accepted = 0;
+    stall_cycles = 0;
+    first_stall_line = -1;
+    run_vectors("short_blocks");
+    check_full_rate("short_blocks_beats_per_cycle");
+
+    // A level holds three blocks, so the third short leaf block behind each
+    // full one must wait for its read. A run without a stall missed that case.
+    check(stall_cycles > 0, "short blocks never held the input, so no level reached its three blocks");
   endtask
 
   // slow sink
@@ -1703,7 +1723,11 @@ module ncs_tb;
       "registers": run_registers();
       "malformed": run_vectors("malformed");
       "slow_output": run_slow_output();
-      "rle": run_vectors("rle");
+      "rle": begin
+        run_vectors("rle");
+        run_vectors("window_flags");
+        run_short_blocks();
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     pass();
