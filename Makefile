@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The thread count is fixed, since the detailed router's result depends on
+# it. At 12 threads detailed routing ran out of memory (49 GB).
 NUM_CORES ?= 8
 
 WORK_HOME = $(CURDIR)/build/flow
@@ -27,15 +29,7 @@ STAGE_INPUTS = \
 
 .PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report own_checks signoff
 
-synth floorplan place cts: stale
-	$(ORFS) $@
-
-# Detailed routing is most of the run and has the machine to itself, so
-# route and finish run at ROUTE_CORES threads. Both counts are fixed, since
-# the router's result depends on its thread count.
-ROUTE_CORES ?= 12
-route finish: NUM_CORES = $(ROUTE_CORES)
-route finish: stale
+synth floorplan place cts route finish: stale
 	$(ORFS) $@
 
 place_gp: stale
