@@ -36,6 +36,29 @@ global-route parasitics took up to 6 s an endpoint. Slack here is the flow's
 view: both corners loaded, the scan enable free, hold against a 10 ps
 margin.
 
+``make report STAGE=5_1_grt`` then read the database in the functional SDC
+with global-route parasitics:
+
+.. code-block:: text
+
+   stage_report: 5_1_grt slow setup WNS -37.1 ps TNS -3281.1 ps, hold WNS 10.6 ps TNS 0.0 ps
+   stage_report: 5_1_grt fast setup WNS 154.4 ps TNS 0.0 ps, hold WNS -1.0 ps TNS -1.6 ps
+   stage_report: 5_1_grt mean arrival clk 596.0 ps slow, 358.0 ps fast
+   stage_report: 5_1_grt mean arrival axil_clk 611.3 ps slow, 354.3 ps fast
+   stage_report: 5_1_grt 278256 standard cells, 37627 um2, SLVT 17.4%
+
+The worst setup paths run from ``m_axis_tready`` into the output skid
+buffer's spare register, through seven hold buffers and a BUFx10 that drives
+96 loads. Their input budget counts from a reference pin whose arrival was
+673.3 ps, 77 ps after the mean of 596.0 ps. Both the report and the flow
+picked their reference pins without global-route wires: the report sourced
+the SDC before it estimated the parasitics, and ``flow/post_grt.tcl`` kept
+the SDC that was written after the tree, whose pins were picked with
+placement wires. The report now estimates the parasitics first. The hook
+must source the SDC again after its first estimate, a change for the next
+build of this stage, since the route below was already running on this one.
+Sign-off picks the pins itself on extracted wires.
+
 Detailed route
 --------------
 

@@ -4,13 +4,15 @@ set stage $::env(NCS_STAGE)
 # the stage SDC is replaced by the functional one below
 load_design $stage.odb 1_synth.sdc
 
-set ::clock_tree_built [expr {![string match {[1-3]_*} $stage]}]
-source $::env(NCS_FUNC_SDC)
+# Parasitics come first, so that the port budgets' reference pins are picked
+# from the tree's arrivals with wires.
 if {[string match {5_*} $stage] || [string match {6_*} $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
+set ::clock_tree_built [expr {![string match {[1-3]_*} $stage]}]
+source $::env(NCS_FUNC_SDC)
 
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
