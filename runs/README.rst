@@ -22,9 +22,13 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     ps (FF)
 08  08_frozen_rtl.rst          global route     +0.2 ps   0         -1.0 ps 0        n/a   flow's view; stopped in
                                                                                            hold repair, no database
+09  09_routing.rst             global route     -37.1 ps  -3.28 ns  -1.0 ps 0        n/a   37,627 um2, 278,256 cells
+09  09_routing.rst             detailed route   n/a       n/a       n/a     n/a      n/a   out of memory at 49 GB
+10  10_bench_cases.rst         synthesized      n/a       n/a       n/a     n/a      n/a   48 of 48 gate simulations;
+                               netlist                                                     0.771 beats/cycle (DR-14)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
-Hold is the worst hold slack at FF. No run has reached detailed routing, so
+Hold is the worst hold slack at FF. No run has finished detailed routing, so
 there is no DRC count yet. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run 08,

@@ -12,9 +12,9 @@ macros.
 
 The design is **not signed off**. The RTL is frozen (see below). The full
 design has been placed, its clock tree built and repaired, and globally
-routed with no overflow (that stage was stopped in its hold repair before it
-wrote a database); detailed routing, the GDS and the
-full `signoff` run have not been reached yet.
+routed with repair and no overflow. Detailed routing needs more memory than
+the machine's 48 GB (runs/09_routing.rst), and the GDS and the layout checks
+of `signoff` have not been reached yet.
 
 ## Targets
 
@@ -23,17 +23,17 @@ flow of the commit that records the run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | WNS -17.2 ps, TNS -69.3 ps after detailed placement, ideal clocks; after the clock tree and repair -76.5 ps setup at SS and -88.9 ps hold at FF in the functional SDC with estimated clock wires | 08 |
+| core clock | 1.0 GHz at SS | global route, functional SDC, global-route wires: setup -37.1 ps at SS, hold -1.0 ps at FF; the worst paths' input budget counted from a reference pin 77 ps after the mean arrival | 09 |
 | register clock | 500 MHz | met after detailed placement | 08 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls) | 06 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10 |
 | size | about 50,000 placed cells | 257,808 synthesized, 257,316 placed with taps: **open** | 06, 08 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 08 |
 | core shape | 1.4:1 at 53% | 1.400:1, 362.9 x 259.2 um, 53.8% at placement | 08 |
 | SLVT share | at most 35% of cells | 19.3% at placement, 18.1% after the tree | 08 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`) | 08 |
-| bench runs | all pass | 12 of 12 pass, every stream byte for byte | 06 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 05, 06 |
-| routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 (clock nets M5 to M7), no overflow, 27.7% usage | 08 |
+| bench runs | all pass | 12 of 12 pass on the RTL, every stream byte for byte; 48 of 48 on the synthesized netlist from three random starts and all ones | 10 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 10 |
+| routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 (clock nets M5 to M7), no overflow, 27.7% usage; detailed route not finished | 09 |
 | idle power | at most 15% of full load (standard cells) | 7.30% after the clock tree (TT, placement wire estimate, no SPEF) | 08 |
 | utilization | 53% | 56.1% after the clock tree: **open** | 08 |
 | setup and hold at SS and FF with extraction, IR drop, DRC, LVS, power | as the limits | not yet run | |
@@ -112,14 +112,16 @@ figure. Beside it:
   side writer were reduced; the lanes, compactor and 295-bit message paths
   were not (runs/01_first_synthesis.rst).
 - A level holds three blocks at most, so short blocks of one level that
-  follow a full block closely can stop the input (design review, DR-14, about
-  0.85 beats a cycle in the worst case found). No bench run holds that case
-  yet.
+  follow a full block closely stop the input. The design review's stripe
+  (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
+  stands in `signoff/pending`.
 - Utilization is 56.1% after the clock tree, because its buffers came after
   the core was sized (`utilization` in `signoff/pending`).
-- Detailed routing, GDS, the full `signoff` run, power, IR drop, DRC and
-  LVS have not been run, and `make signoff` has not yet run from start to
-  end. The project's own checks were each seen to fail on a bad input and
-  have run on the tree's database, not on a final one.
+- Detailed routing ran out of the machine's 48 GB at 12 threads, and its
+  memory grew the same way at 8, so it needs swap on this machine. GDS, the layout, timing
+  and deck checks of `signoff`, power and IR drop have not been run, and
+  `make signoff` has not yet run from start to end. The project's own checks
+  were each seen to fail on a bad input and have run on the tree's database,
+  not on a final one.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
