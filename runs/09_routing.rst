@@ -84,6 +84,37 @@ grows with the routed part of the design and not with its threads. That run
 was stopped by hand at 45.4 GB, before the kernel would have stopped it.
 
 A swap file of 64 GB was then added to the machine (``/var/cache``, outside
-the repository), and the route was started a third time at 8 threads.
-Detailed routing of this design therefore needs more memory than the
-machine's 48 GB.
+the repository), and the route was started a third time at 8 threads. With
+the kernel's default swappiness of 60, no page went to swap while free
+memory fell to 0.5 GB at 60% of the first iteration. After swappiness was set
+to 100, 10 GB went to swap within a minute and the route went on, more
+slowly once it paged:
+
+.. code-block:: text
+
+   Completing 60% with 36698 violations.
+   elapsed time = 00:48:08, memory = 46215.16 (MB).
+   Completing 80% with 49413 violations.
+   elapsed time = 01:08:57, memory = 47036.13 (MB).
+   Completing 90% with 49413 violations.
+   elapsed time = 01:22:08, memory = 47248.95 (MB).
+
+At 90% of the first iteration 20 GB were in swap. The first iteration
+leaves about 49,000 violations for the later ones, and this record was
+written while they ran, so it has no routed database, DRC count, GDS or
+sign-off figures. Detailed routing of this design needs more memory than the
+machine's 48 GB, about 67 GB by the end of the first iteration, because the
+design is about five times the planned cell count (``ncs:size`` in
+``signoff/pending``).
+
+Next
+----
+
+* ``flow/post_grt.tcl`` sources the SDC again after its first estimate, so
+  that port budgets follow the tree with global-route wires. It stays
+  unchanged until the running route has finished, because a change to a
+  stage's hook rebuilds that stage.
+* The core is sized from the routed cell area (37,627 um2 at global route)
+  for 53% utilization.
+* The last setup and hold misses are repaired by an ECO stage on the routed
+  database with extracted parasitics.
