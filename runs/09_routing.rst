@@ -103,7 +103,7 @@ At 90% of the first iteration 20 GB were in swap. The first iteration
 leaves about 49,000 violations for the later ones, and this record was
 written while they ran, so it has no routed database, DRC count, GDS or
 sign-off figures. Detailed routing of this design needs more memory than the
-machine's 48 GB, about 67 GB by the end of the first iteration, because the
+machine's 48 GB, about 67 GB at 90% of the first iteration, because the
 design is about five times the planned cell count (``ncs:size`` in
 ``signoff/pending``).
 

@@ -46,9 +46,11 @@ the second review of the plan (design review, DR-9).
 The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). Its placed
 cells and taps take 35,305 um2 and the macros 15,256 um2, so 53%
 utilization gives a core of 95,398 um2: 365.9 x 261.4 um at 1.4:1, and a die
-of 370.2 x 265.7 um with the 2.16 um margin (run 08). The clock tree's hold
-buffers add to the cell area (6% on the trial tree, run 07), so the outline
-is fixed again from the routed area before it joins the limits.
+of 370.2 x 265.7 um with the 2.16 um margin (run 08). With the clock tree,
+repair and hold buffers, global route has 37,627 um2 of cells and taps
+(run 09), which gives a core of 99,779 um2, 373.5 x 266.8 um, and a die of
+377.8 x 271.1 um. That is the next build's outline, and it joins the limits
+once a routed database confirms it.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Tools
