@@ -99,10 +99,20 @@ slowly once it paged:
    Completing 90% with 49413 violations.
    elapsed time = 01:22:08, memory = 47248.95 (MB).
 
-At 90% of the first iteration 20 GB were in swap. The first iteration
-leaves about 49,000 violations for the later ones, and this record was
-written while they ran, so it has no routed database, DRC count, GDS or
-sign-off figures. Detailed routing of this design needs more memory than the
+At 90% of the first iteration 20 GB were in swap. The router's own count of
+violations fell over the iterations that had finished when this record was
+last written, while the route was still running:
+
+========= ============ ===========
+iteration violations   memory
+========= ============ ===========
+0         93,257       47.7 GB peak in RAM, about 20 GB in swap
+1         10,744
+2         6,661
+========= ============ ===========
+
+The first iteration took 1 h 41 min. The record therefore has no routed
+database, DRC count, GDS or sign-off figures. Detailed routing of this design needs more memory than the
 machine's 48 GB, about 67 GB at 90% of the first iteration, because the
 design is about five times the planned cell count (``ncs:size`` in
 ``signoff/pending``).
