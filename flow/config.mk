@@ -41,10 +41,10 @@ export SYNTH_ARGS     = -noabc
 # floorplan
 # Cells, taps and macros fill 53% of a 1.4:1 core. NCS_CELL_AREA is the
 # placed standard-cell and tap area in um2, and the only number to change.
-# It is the area measured at global placement, scan flops and taps included
-# (33,700 um2 for 31,644 um2 synthesized), scaled to the synthesized area of
-# the current RTL.
-export NCS_CELL_AREA  ?= 34800
+# It is the standard-cell and tap area of the global-routed database of the
+# frozen RTL (37,627 um2, hold buffers included), which gives a die of
+# 377.8 x 271.1 um.
+export NCS_CELL_AREA  ?= 37627
 export NCS_MACRO_AREA  = 15256
 NCS_CORE_SIZE := $(shell awk 'BEGIN { \
     area = ($(NCS_CELL_AREA) + $(NCS_MACRO_AREA)) / 0.53; \

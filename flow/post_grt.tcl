@@ -5,6 +5,10 @@
 # below ends the repair after its first pass when more endpoints fail. At this
 # size an endpoint takes up to 6 s on global-route parasitics.
 estimate_parasitics -global_routing
+# The port budgets' reference pins are picked again on global-route wires.
+set ::clock_tree_built 1
+source $::env(NCS_FLOW_SDC)
+estimate_parasitics -global_routing
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
