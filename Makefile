@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
-# The thread count is fixed, since the detailed router's result depends on
-# it. At 12 threads detailed routing ran out of memory (49 GB).
-NUM_CORES ?= 8
+# Thread counts are fixed, since the detailed router's result depends on
+# its count. The router's memory (about 67 GB) does not grow with its
+# threads, so it gets more of them than the other stages.
+NUM_CORES   ?= 8
+ROUTE_CORES ?= 12
 
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS   = $(WORK_HOME)/results/asap7/ncs/base
@@ -29,8 +31,11 @@ STAGE_INPUTS = \
 
 .PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report own_checks signoff
 
-synth floorplan place cts route finish: stale
+synth floorplan place cts finish: stale
 	$(ORFS) $@
+
+route: stale
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 place_gp: stale
 	$(ORFS) 3_3_place_gp
@@ -82,6 +87,7 @@ own_checks:
 signoff:
 	$(MAKE) clean
 	$(MAKE) grt
+	$(MAKE) route
 	$(MAKE) finish
 	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
 	status=$$?; \

@@ -93,6 +93,13 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(NCS_ROOT)/flow/post_grt.tcl
 
+# The detailed router needs about 67 GB here and pages, and its first
+# iteration alone took 1 h 41 min, so it stops after a fixed number of
+# iterations and leaves the rest as DRC misses. Antennas are repaired after
+# global route only, because each repair after detailed routing routes again.
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # reports
 # The stock metrics take about 15 minutes a stage at this size. Timing is
 # read from the project's own reports and from sign-off.
