@@ -29,7 +29,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
 synth floorplan place cts finish: stale
 	$(ORFS) $@
@@ -77,6 +77,12 @@ test:
 STAGE ?= 3_place
 report:
 	NCS_STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl NCS_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
+
+# read path slack of each rebanked macro at SS, final database and SPEF by default
+REBANK_STAGE ?= 6_final
+rebank_slack:
+	NCS_DB=$(RESULTS)/$(REBANK_STAGE).odb NCS_SPEF=$(wildcard $(RESULTS)/$(REBANK_STAGE).spef) \
+		openroad -no_init -no_splash -exit scripts/rebank_slack.tcl
 
 # the project's own checks, on the final database unless STAGE is given
 own_checks:
