@@ -5,14 +5,20 @@ set stage $::env(NCS_STAGE)
 load_design $stage.odb 1_synth.sdc
 
 # Parasitics come first, so that the port budgets' reference pins are picked
-# from the tree's arrivals with wires.
-if {[string match {5_*} $stage] || [string match {6_*} $stage]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+# from the tree's arrivals with wires. Clock nets are estimated again once
+# the clocks exist, on M5 as in the flow.
+proc estimate_stage_parasitics {stage} {
+    if {[string match {5_*} $stage] || [string match {6_*} $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
+set_wire_rc -clock -layer M5
+estimate_stage_parasitics $stage
 set ::clock_tree_built [expr {![string match {[1-3]_*} $stage]}]
 source $::env(NCS_FUNC_SDC)
+estimate_stage_parasitics $stage
 
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
