@@ -97,7 +97,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(NCS_ROOT)/flow/post_grt.tcl
 # iteration alone took 1 h 41 min, so it stops after a fixed number of
 # iterations and leaves the rest as DRC misses. Antennas are repaired after
 # global route only, because each repair after detailed routing routes again.
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # reports
