@@ -1,0 +1,97 @@
+Full pass on the 53% outline
+============================
+
+Runs: ``make grt`` (8 threads) from an empty build folder, then
+``make route`` (12 threads) and ``make finish``, RTL of commit 9f2b5d8 and
+flow of commit 975debe. The core was sized from the global route's cell area
+of run 09 (37,627 um2), which gives a core of 373.5 x 266.8 um and a die of
+377.8 x 271.1 um.
+
+Stages to global route
+----------------------
+
+The front end took 87 minutes on this machine, against about four hours
+for runs 08 and 09.
+
+=================== ========== ==============================================
+stage               time       result
+=================== ========== ==============================================
+synthesis           4 min      257,808 cells
+floorplan and grid  3 min      51% of the core before taps and buffers
+placement           31 min     257,763 cells, 35,337 um2, setup +17.8 ps (ideal clocks)
+clock tree          24 min     4,936 hold buffers, 273,680 cells, 37,297 um2
+global route        24 min     no overflow, 25.96% usage, 2.47 m of wire
+=================== ========== ==============================================
+
+The larger core eased placement. Setup at SS with ideal clocks was +17.8 ps
+after detailed placement, against -17.2 ps on the smaller core of run 08.
+
+Tree and repair
+---------------
+
+The tree's hook moved the register clock 21 buffers later, as in run 08:
+
+.. code-block:: text
+
+   clock_balance: axil_clk 453.8 ps before clk
+   clock_balance: 21 buffers, 21.9 ps each, axil_clk now -20.3 ps before clk
+   [INFO RSZ-0046] Found 5153 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4936 hold buffers.
+   slvt_limit: 47621 of 261035 cells SLVT (18.2%), 47621 before, limit 35%
+
+``make report STAGE=4_1_cts`` at first read -117.3 ps of setup at SS and a
+core clock mean of 362.9 ps against 562.3 ps for ``axil_clk``. The report
+estimated its wires before the SDC had made the clocks, so clock nets took
+the signal wire model, while the flow estimates them on M5 once the clocks
+exist. With the report changed to do the same, it reads:
+
+.. code-block:: text
+
+   stage_report: 4_1_cts slow setup WNS -16.2 ps TNS -70.5 ps, hold WNS 11.2 ps TNS 0.0 ps
+   stage_report: 4_1_cts fast setup WNS 215.0 ps TNS 0.0 ps, hold WNS 9.3 ps TNS 0.0 ps
+   stage_report: 4_1_cts mean arrival clk 599.9 ps slow, 354.8 ps fast
+   stage_report: 4_1_cts mean arrival axil_clk 628.5 ps slow, 365.7 ps fast
+
+Global route
+------------
+
+The global route's hook now picks the port budgets' reference pins on
+global-route wires, and its hold repair takes only failing endpoints, since
+the tree's repair already held the 10 ps margin. Twelve endpoints failed
+and took nine buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2332 endpoints with setup violations.
+       final | ... |    0.049 | ... | u_compactor/u_decoder/even_queue\[0\]\[123\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+       final | ... |   0.362 |   0.000 | u_data_buffer/read_data[147]$_DFF_P_/SI
+   [INFO ANT-0002] Found 0 net violations.
+
+In the functional SDC with global-route wires (``make report
+STAGE=5_1_grt``):
+
+.. code-block:: text
+
+   stage_report: 5_1_grt slow setup WNS 0.0 ps TNS 0.0 ps, hold WNS 7.5 ps TNS 0.0 ps
+   stage_report: 5_1_grt fast setup WNS 186.4 ps TNS 0.0 ps, hold WNS 0.4 ps TNS 0.0 ps
+   stage_report: 5_1_grt mean arrival clk 605.4 ps slow, 356.5 ps fast
+   stage_report: 5_1_grt mean arrival axil_clk 636.3 ps slow, 368.2 ps fast
+   stage_report: 5_1_grt 273703 standard cells, 37301 um2, SLVT 17.5%
+
+========================= ================ ================
+global route              run 09           this run
+========================= ================ ================
+setup WNS at SS           -37.1 ps         0.0 ps (+0.05)
+setup TNS at SS           -3,281 ps        0
+hold WNS at FF            -1.0 ps          +0.4 ps
+hold buffers in the hook  894              9
+cells, area               278,256, 37,627  273,703, 37,301 um2
+overflow                  0                0
+stage time                88 min           24 min
+========================= ================ ================
+
+M2 carries half of its tracks (49.9%), M3 35.4% and M4 32.3%, while M7 has
+0.8%. The read paths of the twelve rebanked macros had 499.8 to 783.2 ps of
+slack at SS on the tree's database with placement wires (``make
+rebank_slack REBANK_STAGE=4_1_cts``).
