@@ -65,9 +65,10 @@ clean:
 	rm -rf $(WORK_HOME)/results/asap7/ncs $(WORK_HOME)/logs/asap7/ncs \
 		$(WORK_HOME)/objects/asap7/ncs $(WORK_HOME)/reports/asap7/ncs
 
-# layout picture of the placed database (needs xvfb-run)
+# layout pictures of the placed and the final database (need xvfb-run)
 picture:
 	NCS_DB=$(RESULTS)/3_place.odb NCS_PNG=runs/placement.png xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
+	NCS_DB=$(RESULTS)/6_final.odb NCS_PNG=runs/layout.png NCS_VIEW=routed xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the project's test command
 test:

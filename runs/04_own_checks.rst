@@ -61,4 +61,6 @@ check                           bad input                                  what 
                                 swapped
 ``scripts/rebank_latency.sh``   one more register stage on the buffer      the latency bench fails: FAIL
                                 read data
+``scripts/floorplan_rules.tcl`` a copy of the final database of run 11     ``FAIL signal_layers ... 1 signal shapes on M8 or M9``,
+                                with one new net routed on M8              ``floorplan rules: 1 failed``, exit 1
 =============================== ========================================== ==========================================================

@@ -36,6 +36,10 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+        continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
@@ -196,14 +200,21 @@ foreach key {IO_PLACER_H IO_PLACER_V} {
     }
 }
 set high_wires 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] in {M8 M9}} {
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            if {[[odb::dbWirePathShape_layer_get $path_shape] getName] in {M8 M9}} {
                 incr high_wires
             }
         }
