@@ -93,11 +93,12 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(NCS_ROOT)/flow/post_grt.tcl
 
-# The detailed router needs about 67 GB here and pages, and its first
-# iteration alone took 1 h 41 min, so it stops after a fixed number of
-# iterations and leaves the rest as DRC misses. Antennas are repaired after
-# global route only, because each repair after detailed routing routes again.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router needs about 60 GB here, more than the machine's
+# memory, so it runs with compressed swap and a bound on its iterations.
+# Four iterations took 1 h 55 min and left 234 violations; later iterations
+# work only where violations are left. Antennas are repaired after global
+# route only, because each repair after detailed routing routes again.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # reports

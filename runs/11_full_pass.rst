@@ -95,3 +95,40 @@ M2 carries half of its tracks (49.9%), M3 35.4% and M4 32.3%, while M7 has
 0.8%. The read paths of the twelve rebanked macros had 499.8 to 783.2 ps of
 slack at SS on the tree's database with placement wires (``make
 rebank_slack REBANK_STAGE=4_1_cts``).
+
+Detailed route
+--------------
+
+Before the route, a compressed swap device in memory (zram, lz4, 40 GB,
+priority 100) was added in front of the 64 GB swap file, both outside the
+repository. At least 13 GB of the router's pages lay there, compressed to
+about 40% of their size, and the router no longer waited on the disk. At 12
+threads it ran four iterations (``DETAILED_ROUTE_END_ITERATION = 3`` counts
+from 0) in 1 h 55 min, against 1 h 41 min for the first iteration alone in
+run 09:
+
+========= ============ ========== ============
+iteration violations   time       peak memory
+========= ============ ========== ============
+0         92,078       37 min     47.5 GB
+1         10,578       44 min
+2         6,464        23 min
+3         234          10 min
+========= ============ ========== ============
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     M4     M5     M6
+   EOL                  0     17      1      0      0      0
+   Metal Spacing        0     10     22      0      0      0
+   Recheck              1      7      8      6      6      1
+   Short                0     15      6      1      0      0
+   eolKeepOut           0    129      4      0      0      0
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 52559 um^2 53% utilization.
+
+The route has 2.02 m of wire and 2.93 million vias, with M7 almost unused
+(8.1 mm). Its 234 violations, most of them end-of-line keep-outs on M2, stand
+in the database that the finish and sign-off below read. The fourth
+iteration removed 96% of what was left, so the next build routes with more
+iterations.
