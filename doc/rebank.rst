@@ -43,16 +43,30 @@ top-level bench passes all its runs with the rebanked buffers.
 Read path slack
 ---------------
 
-On the clock tree of run 08 (before timing repair, placement parasitics,
-SS with the macros derated by 10%), the worst read path from
-``u_data_buffer/u_bank0_slice0/u_ram`` (``rclk`` to
-``u_data_buffer/read_data[59]``) has 654.3 ps of slack: 239.8 ps of access
-and 51.7 ps of bank select and wire after the clock pin. That macro's read
-clock arrived 68 ps after the read data register's clock instead of about
-60 ps ahead of it, because it hangs on a buffer of its own fed from 85 um
-away. The read paths of the other eleven macros were not reported in this
-run.
+The read path runs from the macro's read clock through its 218 ps access,
+the bank select and the wire to the read data register. On the final
+database of run 11 (``make rebank_slack``: SS, the flow's extracted SPEF,
+the functional SDC with propagated clocks, the macros derated by 10%), the
+worst read path of each macro has this slack:
 
-The figure is an estimate: the macros have typical views only, which the
-constraints derate by 10%, and it was taken before routing. The slack at
-sign-off replaces it once the design is routed.
+======================================= ============ ==================================
+macro                                   slack at SS  worst endpoint
+======================================= ============ ==================================
+``u_data_buffer/u_bank0_slice0/u_ram``  614.6 ps     ``u_data_buffer/read_data[57]``
+``u_data_buffer/u_bank1_slice0/u_ram``  678.1 ps     ``u_data_buffer/read_data[63]``
+``u_data_buffer/u_bank0_slice1/u_ram``  654.5 ps     ``u_data_buffer/read_data[83]``
+``u_data_buffer/u_bank1_slice1/u_ram``  745.5 ps     ``u_data_buffer/read_data[85]``
+``u_data_buffer/u_bank0_slice2/u_ram``  765.9 ps     ``u_data_buffer/read_data[189]``
+``u_data_buffer/u_bank1_slice2/u_ram``  783.8 ps     ``u_data_buffer/read_data[189]``
+``u_data_buffer/u_bank0_slice3/u_ram``  748.9 ps     ``u_data_buffer/read_data[255]``
+``u_data_buffer/u_bank1_slice3/u_ram``  777.7 ps     ``u_data_buffer/read_data[255]``
+``u_side_buffer/u_bank0_slice0/u_ram``  577.0 ps     ``u_side_buffer/read_data[0]``
+``u_side_buffer/u_bank1_slice0/u_ram``  614.0 ps     ``u_side_buffer/read_data[0]``
+``u_side_buffer/u_bank0_slice1/u_ram``  487.4 ps     ``u_side_buffer/read_data[105]``
+``u_side_buffer/u_bank1_slice1/u_ram``  514.8 ps     ``u_side_buffer/read_data[105]``
+======================================= ============ ==================================
+
+The worst read path has 487.4 ps of slack. Every figure is an estimate,
+because the macros have typical views only, which the constraints derate by
+10%. On the tree's database of the same build, with placement wires, the
+slack was 499.8 to 783.2 ps.
