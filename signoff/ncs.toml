@@ -30,6 +30,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
 
+# register port
+# Registers are decoded by word address, and no writable field lies in
+# byte 1 or in bits 15 to 3 and 31 to 28 (fields not listed ignore writes).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[1]",
+         "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]",
+         "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+         "s_axil_wdata[15]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "byte offsets inside a 32-bit register and write data bits that no register field takes"
+
+# Only OKAY (2'b00) and SLVERR (2'b10) are given.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the low response bit is 0 in both responses that the register port gives"
+
+# input stream
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]", "s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]"]
+reason = "the last body beat's length is counted in whole 32-bit words from the top set bit of tkeep, and its first word is always valid"
+
 # the dense-null run must hold the same rate as the workload
 [[goal]]
 figure = "bench_dense_beats_per_cycle"
