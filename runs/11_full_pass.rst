@@ -132,3 +132,76 @@ The route has 2.02 m of wire and 2.93 million vias, with M7 almost unused
 in the database that the finish and sign-off below read. The fourth
 iteration removed 96% of what was left, so the next build routes with more
 iterations.
+
+Finish and sign-off
+-------------------
+
+``make finish`` took 17 minutes: fill, extraction (260,453 nets), the
+flow's reports and the GDS. The flow's own static drop analysis read 3.86%
+on VDD and 3.03% on VSS. Then ``signoff run signoff/ncs.toml -j 8 --record``
+ran on the final database, and ``make own_checks`` beside it.
+
+=============== ========================================================== =========
+check           result                                                     verdict
+=============== ========================================================== =========
+equiv           final netlist proved equal to the synthesized one          pass
+gatesim         24 of 24 on both netlists                                  pass
+structure       29 unread inputs and 2 constant outputs not yet listed     fail
+rtl             311 of 42,222 registers' next states differ from the RTL   fail
+placement       4 of 4                                                     pass
+macros, grid    11 of 11, 7 of 7                                           pass
+crossings       2 of 2                                                     pass
+drc             3 of 3 (97,844 markers in 17 rules that stock blocks       pass
+                break too)
+lvs             17 shorts, among them two to VDD and VSS                   fail
+power           4 of 4                                                     pass
+=============== ========================================================== =========
+
+The unread inputs are word offsets, write data bits and ``wstrb[1]`` that
+no register field takes, and ``s_axis_tkeep[6:0]``, which never change the
+word count of the last body beat. Both response ports hold their low bit at
+0. With these listed under ``[[allow]]``, ``signoff run --only structure``
+passes (7 of 7). The 17 shorts are the router's last shorts (22 markers).
+
+In the timing reports, functional mode:
+
+======= =========== ==========
+corner  setup WNS   hold WNS
+======= =========== ==========
+SS      -31.4 ps    -6.2 ps
+TT      +133.3 ps   -9.9 ps
+FF      +188.8 ps   -13.9 ps
+======= =========== ==========
+
+The worst setup paths run from ``u_side_writer/offer[5]`` into a LENGTH
+encoder's ``difference`` register (-31.4 ps) and from an ingest descriptor
+queue into the compactor's drop decoder (-26 ps). The worst hold paths end
+at ingest registers, some from ``s_axis_tuser`` with its zero minimum input
+delay (-12.3 ps at FF). The global route had read these paths as met, so
+the extracted wires cost up to about 31 ps of setup and 14 ps of hold.
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   FIGURE utilization_pct 52.76 (52.0 to 54.0), core 1.400:1 (1.386 to 1.414), 373.5 x 266.8 um, 273723 instances: pass
+   FIGURE slvt_share_pct 18.33 (at most 35.0), 47854 of 261058 cells: pass
+   FIGURE scan_chains_failing 0 (6_final, 16 chains of 2787 2788 2787 2787 2787 2788 2787 2787 2788 67 2787 2787 2788 2787 2787 2787 flops, build 178 s, shift 0 s): pass
+   FIGURE x_after_reset_unknown 0 (6_final, resets core control both, compile 17 s, run 18 s): pass
+   FIGURE idle_power_pct 7.05 (at most 15.0), idle 7.836 mW, full load 111.213 mW of standard cells, TT, SPEF, pins annotated 99.9% and 99.9%: pass
+   FIGURE read_latency_cycles 1
+   own checks on 6_final: 6 passed, 1 failed
+
+The failing check was the floorplan rules, which counted filler cells as
+used area (97.7%) and then stopped on a method that ``dbWire`` lacks. Once
+corrected (commit d53e696) they were run alone on the same database and
+passed every rule: 52.8% utilization, no signal shape on M8 or M9, every
+port on its edge and layer.
+
+Route repair
+------------
+
+``make route_repair`` then ran ``flow/post_drt.tcl`` on the routed
+database: it destroyed the wires of the 112 signal nets named in the 234
+violations and started the router again, beside the sign-off run. Its
+result is recorded below once it has finished.

@@ -26,10 +26,13 @@ run record                     stage reached    WNS       TNS       hold    over
 09  09_routing.rst             detailed route   n/a       n/a       n/a     n/a      n/a   out of memory at 49 GB
 10  10_bench_cases.rst         synthesized      n/a       n/a       n/a     n/a      n/a   48 of 48 gate simulations;
                                netlist                                                     0.771 beats/cycle (DR-14)
+11  11_full_pass.rst          global route     0.0 ps    0         +0.4 ps 0        n/a   37,301 um2, 273,703 cells
+11  11_full_pass.rst          sign-off         -31.4 ps  n/a       -13.9   0        234   37,306 um2 and taps, 52.76%;
+                                                                    ps (FF)                17 LVS shorts
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
-Hold is the worst hold slack at FF. No run has finished detailed routing, so
-there is no DRC count yet. From run 07 on, timing after the tree
+Hold is the worst hold slack at FF. The DRC column counts the detailed
+router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
-propagated clocks). ``placement.png`` is the placed database of run 08,
-instances coloured by module.
+propagated clocks). ``placement.png`` is the placed database of run 11,
+instances coloured by module, and ``layout.png`` its routed database.

@@ -8,50 +8,59 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![placed database, instances coloured by module](runs/placement.png)
+![routed database of run 11, signal wires on M2 to M7](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The full
-design has been placed, its clock tree built and repaired, and globally
-routed with repair and no overflow. Detailed routing needs more memory than
-the machine's 48 GB (runs/09_routing.rst), and the GDS and the layout checks
-of `signoff` have not been reached yet.
+design has been built from an empty build folder to a routed database and a
+GDS (run 11, [runs/11_full_pass.rst](runs/11_full_pass.rst)), and the whole
+`signoff` run has been made on it in both modes at every corner. Its misses
+stand in `signoff/pending` with their figures: setup and hold misses of a
+few tens of picoseconds with extracted parasitics, 17 shorts left by the
+router, the register map of the synthesized netlist against the RTL, the
+cell count and the short-block throughput.
 
 ## Targets
 
-Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8,
-flow of the commit that records the run.
+Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
+run 11 was built with the flow of commit 975debe and judged by `signoff`
+1.6d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | global route, functional SDC, global-route wires: setup -37.1 ps at SS, hold -1.0 ps at FF; the worst paths' input budget counted from a reference pin 77 ps after the mean arrival | 09 |
-| register clock | 500 MHz | met after detailed placement | 08 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10 |
-| size | about 50,000 placed cells | 257,808 synthesized, 257,316 placed with taps: **open** | 06, 08 |
-| macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 08 |
-| core shape | 1.4:1 at 53% | 1.400:1, 362.9 x 259.2 um, 53.8% at placement | 08 |
-| SLVT share | at most 35% of cells | 19.3% at placement, 18.1% after the tree | 08 |
-| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`) | 08 |
-| bench runs | all pass | 12 of 12 pass on the RTL, every stream byte for byte; 48 of 48 on the synthesized netlist from three random starts and all ones | 10 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 10 |
-| routing layers | signals M1 to M7, supply M8 and M9 | global route on M2 to M7 (clock nets M5 to M7), no overflow, 27.7% usage; detailed route not finished | 09 |
-| idle power | at most 15% of full load (standard cells) | 7.30% after the clock tree (TT, placement wire estimate, no SPEF) | 08 |
-| utilization | 53% | 56.1% after the clock tree: **open** | 08 |
-| setup and hold at SS and FF with extraction, IR drop, DRC, LVS, power | as the limits | not yet run | |
+| core clock | 1.0 GHz at SS | sign-off, extracted: setup -31.4 ps at SS (worst path reported, `u_side_writer/offer[5]` to a LENGTH encoder); hold -6.2 ps at SS, -9.9 ps at TT and -13.9 ps at FF: **open** | 11 |
+| register clock | 500 MHz | no `axil_clk` path among the misses | 11 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
+| size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,723 instances routed: **open** | 11 |
+| macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
+| core shape | 1.4:1 at 53% | 1.400:1, 373.5 x 266.8 um, 52.76% on the final database | 11 |
+| SLVT share | at most 35% of cells | 18.33% on the final database | 11 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 487.4 to 783.8 ps of slack at SS (estimate, typical macro views) | 11 |
+| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 11 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 11 |
+| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 11 |
+| final netlist against the RTL | every register's next state | 311 of 42,222 registers differ, in the encoders and lanes: **open** | 11 |
+| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 11 |
+| detailed route | no violation | 234 router violations after four iterations; LVS finds 17 shorts: **open** | 11 |
+| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 11 |
+| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 11 |
+| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 11 |
+| idle power | at most 15% of full load (standard cells) | 7.05%: 7.836 mW idle against 111.213 mW on the workload (TT, final netlist with the flow's SPEF) | 11 |
+| static IR drop | 3% per rail | see `signoff/pending` and runs/11_full_pass.rst | 11 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). Its placed
-cells and taps take 35,305 um2 and the macros 15,256 um2, so 53%
-utilization gives a core of 95,398 um2: 365.9 x 261.4 um at 1.4:1, and a die
-of 370.2 x 265.7 um with the 2.16 um margin (run 08). With the clock tree,
-repair and hold buffers, global route has 37,627 um2 of cells and taps
-(run 09), which gives a core of 99,779 um2, 373.5 x 266.8 um, and a die of
-377.8 x 271.1 um. That is the next build's outline, and it joins the limits
-once a routed database confirms it.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). The core of
+run 11 was sized from the global-route cell area of run 09 (37,627 um2). On
+the routed database of run 11 the standard cells and taps take 37,306 um2
+and the macros 15,256 um2, 52.76% of the 373.5 x 266.8 um core (99,625
+um2), inside the 52 to 54% that the floorplan rules allow. At exactly 53%
+the same area would need 99,174 um2. The outline therefore stays: a core of
+373.5 x 266.8 um and a die of 377.8 x 271.1 um (102,410 um2), which joins
+the limits. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Tools
 
@@ -73,12 +82,15 @@ placed database and the floorplan rules. The flow alone:
     make synth         # Yosys, hierarchical, slow corner
     make place         # floorplan, grid, scan swap, placement
     make cts           # scan stitching, clock tree, macro clocks, repair
-    make route         # global and detailed routing
+    make grt           # global route and its repair
+    make route         # detailed routing at 12 threads, then its hook
+    make route_repair  # the hook alone, on a database routed without it
     make finish        # fill and GDS
     make report STAGE=4_1_cts   # slack at both corners, clock means, size
     make own_checks    # the project's own checks on the final database
     make floorplan_rules
-    make picture
+    make picture       # placed and routed pictures
+    make rebank_slack  # read-path slack of the rebanked macros
 
 The whole sign-off, from a clean build to GDS, the `signoff` command in both
 modes at every corner (with `--record`) and the project's own checks:
@@ -110,20 +122,31 @@ Every known miss that `signoff` judges is in `signoff/pending` with its
 figure. Beside it:
 
 - The design is about five times the planned cell count (257,808 cells
-  against about 50,000 and a bar of 150,000). The LENGTH encoders and the
-  side writer were reduced; the lanes, compactor and 295-bit message paths
-  were not (runs/01_first_synthesis.rst).
+  against about 50,000 and a bar of 150,000), with 43,089 flops at
+  synthesis. The LENGTH encoders, the lanes and the compactor hold most of
+  them (runs/01_first_synthesis.rst).
+- Detailed routing needs about 60 GB, more than the machine's 48 GB, and
+  runs with compressed swap in memory in front of a swap file, neither of
+  which is part of the repository. The route of run 11 stopped after four
+  iterations with 234 violations; `flow/post_drt.tcl` now routes the nets of
+  the last violations again, and later builds allow twelve iterations.
+- Setup (-31.4 ps at SS) and hold (-13.9 ps at FF) misses with extracted
+  parasitics are left for a timing ECO on the routed database, which is
+  not written yet.
+- The final netlist differs from the RTL in the next state of 311 registers
+  (`rtl` in `signoff/pending`), while the bench passes on it and it is
+  proved equal to the synthesized netlist. The cause has not been found.
+  56 RTL registers have no partner in the netlist, which points at
+  registers that synthesis removed as constant, but that is not shown.
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
-- Utilization is 56.1% after the clock tree, because its buffers came after
-  the core was sized (`utilization` in `signoff/pending`).
-- Detailed routing ran out of the machine's 48 GB at 12 threads, and its
-  memory grew the same way at 8, so it needs swap on this machine. GDS, the layout, timing
-  and deck checks of `signoff`, power and IR drop have not been run, and
-  `make signoff` has not yet run from start to end. The project's own checks
-  were each seen to fail on a bad input and have run on the tree's database,
-  not on a final one.
+- `make signoff` has not run from start to end as one command. Its steps
+  were run one at a time for run 11 from an empty build folder: `make grt`,
+  `make route`, `make finish`, `signoff run signoff/ncs.toml -j 8 --record`
+  and `make own_checks`. The own checks ran with the floorplan rules of
+  before commit d53e696, which failed on the final database; the corrected
+  rules were then run alone on it and passed.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
