@@ -27,21 +27,15 @@ STAGE_INPUTS = \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
-	$(RESULTS)/5_2_route.odb:flow/post_drt.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts grt route finish route_repair floorplan_rules stale clean picture test report rebank_slack own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
 synth floorplan place cts finish: stale
 	$(ORFS) $@
 
 route: stale
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
-
-# the detailed-route hook on a database routed without it
-route_repair:
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_repair.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 
 place_gp: stale
 	$(ORFS) 3_3_place_gp

@@ -100,7 +100,6 @@ export POST_GLOBAL_ROUTE_TCL   = $(NCS_ROOT)/flow/post_grt.tcl
 # route only, because each repair after detailed routing routes again.
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL        = $(NCS_ROOT)/flow/post_drt.tcl
 
 # reports
 # The stock metrics take about 15 minutes a stage at this size. Timing is

@@ -201,7 +201,23 @@ port on its edge and layer.
 Route repair
 ------------
 
-``make route_repair`` then ran ``flow/post_drt.tcl`` on the routed
-database: it destroyed the wires of the 112 signal nets named in the 234
-violations and started the router again, beside the sign-off run. Its
-result is recorded below once it has finished.
+A hook was tried that destroys the wires of the signal nets named in the
+router's violation report and starts the router again with the stage's
+arguments. Run alone on the routed database, beside the sign-off run, it
+found 234 violations on 112 nets. The router did not keep to those nets: its
+first iteration swept the whole design again and ended with 2,346
+violations, against 234 before:
+
+.. code-block:: text
+
+   post_drt: 234 violations, 112 nets rerouted
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 100% with 1945 violations.
+   [INFO DRT-0199]   Number of violations = 2346.
+
+With the sign-off run beside it, the machine paged 58 GB, and the run was
+stopped by hand in its second iteration, 75 minutes in, so that sign-off
+could finish. It wrote nothing, and the hook was removed. The next build
+gives the router twelve iterations in its own stage instead, since its
+fourth iteration had removed 96% of what was left.

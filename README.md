@@ -83,8 +83,7 @@ placed database and the floorplan rules. The flow alone:
     make place         # floorplan, grid, scan swap, placement
     make cts           # scan stitching, clock tree, macro clocks, repair
     make grt           # global route and its repair
-    make route         # detailed routing at 12 threads, then its hook
-    make route_repair  # the hook alone, on a database routed without it
+    make route         # detailed routing at 12 threads
     make finish        # fill and GDS
     make report STAGE=4_1_cts   # slack at both corners, clock means, size
     make own_checks    # the project's own checks on the final database
@@ -128,8 +127,10 @@ figure. Beside it:
 - Detailed routing needs about 60 GB, more than the machine's 48 GB, and
   runs with compressed swap in memory in front of a swap file, neither of
   which is part of the repository. The route of run 11 stopped after four
-  iterations with 234 violations; `flow/post_drt.tcl` now routes the nets of
-  the last violations again, and later builds allow twelve iterations.
+  iterations with 234 violations, and later builds allow twelve
+  iterations. A second router run on the routed database, on the nets of
+  those violations, started again from a full first iteration and was
+  stopped (runs/11_full_pass.rst).
 - Setup (-31.4 ps at SS) and hold (-13.9 ps at FF) misses with extracted
   parasitics are left for a timing ECO on the routed database, which is
   not written yet.
