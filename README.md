@@ -28,7 +28,7 @@ run 11 was built with the flow of commit 975debe and judged by `signoff`
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off, extracted: setup -31.4 ps at SS (worst path reported, `u_side_writer/offer[5]` to a LENGTH encoder); hold -6.2 ps at SS, -9.9 ps at TT and -13.9 ps at FF: **open** | 11 |
-| register clock | 500 MHz | no `axil_clk` path among the misses | 11 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
 | size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,723 instances routed: **open** | 11 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
@@ -45,7 +45,8 @@ run 11 was built with the flow of commit 975debe and judged by `signoff`
 | scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 11 |
 | unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 11 |
 | idle power | at most 15% of full load (standard cells) | 7.05%: 7.836 mW idle against 111.213 mW on the workload (TT, final netlist with the flow's SPEF) | 11 |
-| static IR drop | 3% per rail | see `signoff/pending` and runs/11_full_pass.rst | 11 |
+| static IR drop | 3% per rail | VDD 3.11% (21.8 mV, at a data buffer macro), VSS within the limit: **open** | 11 |
+| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 164.5 ps from their mean at SS; one clock pin at 142.4 ps slew at TT: **open** | 11 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
