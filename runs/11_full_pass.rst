@@ -155,7 +155,19 @@ drc             3 of 3 (97,844 markers in 17 rules that stock blocks       pass
                 break too)
 lvs             17 shorts, among them two to VDD and VSS                   fail
 power           4 of 4                                                     pass
+ir              VDD 3.11% (21.8 mV) at a data buffer macro, VSS within 3%  fail
+clocks          port registers up to 164.5 ps from their mean at SS,       fail
+                about 500 of 1,262 over 50 ps; one clock pin at 142.4 ps
+                slew at TT
+exceptions,     3 of 3, 19 of 19, 21 of 21                                 pass
+constrained,
+sdc
 =============== ========================================================== =========
+
+The port-skew miss shows that the tree balances the registers that meet the
+ports no better than the rest: the worst, in the side writer, is clocked at
+699.8 ps against a mean of 535.4 ps at SS. The slew miss is the clock pin of
+``lane_enable[2]``, one of 41,876 clock pins.
 
 The unread inputs are word offsets, write data bits and ``wstrb[1]`` that
 no register field takes, and ``s_axis_tkeep[6:0]``, which never change the
