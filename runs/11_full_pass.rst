@@ -175,7 +175,13 @@ word count of the last body beat. Both response ports hold their low bit at
 0. With these listed under ``[[allow]]``, ``signoff run --only structure``
 passes (7 of 7). The 17 shorts are the router's last shorts (22 markers).
 
-In the timing reports, functional mode:
+The run was still in its ``routing`` check, which checks the routed wires
+tile by tile and splits a tile that runs out of time, when this record was
+last written, three hours after it started. The verdicts of ``routing``,
+``slack``, ``electrical``, ``corners``, ``parasitics``, ``goals`` and
+``record`` are therefore not in it, and ``runs/signoff.csv`` keeps the
+figures of the source checks. The slack below is read from the timing
+reports that the run had written, functional mode:
 
 ======= =========== ==========
 corner  setup WNS   hold WNS

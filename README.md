@@ -13,8 +13,9 @@ macros.
 The design is **not signed off**. The RTL is frozen (see below). The full
 design has been built from an empty build folder to a routed database and a
 GDS (run 11, [runs/11_full_pass.rst](runs/11_full_pass.rst)), and the whole
-`signoff` run has been made on it in both modes at every corner. Its misses
-stand in `signoff/pending` with their figures: setup and hold misses of a
+`signoff` run has been made on it in both modes at every corner, all but
+its last checks (see Open items). Its misses stand in `signoff/pending`
+with their figures: setup and hold misses of a
 few tens of picoseconds with extracted parasitics, 17 shorts left by the
 router, the register map of the synthesized netlist against the RTL, the
 cell count and the short-block throughput.
@@ -144,6 +145,11 @@ figure. Beside it:
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
+- The sign-off run of run 11 had not finished its `routing` check when
+  this README was last written, so the verdicts of `routing`, `slack`,
+  `electrical`, `corners`, `parasitics`, `goals` and `record` are not
+  known, and the slack figures above come from the timing reports that it
+  had written.
 - `make signoff` has not run from start to end as one command. Its steps
   were run one at a time for run 11 from an empty build folder: `make grt`,
   `make route`, `make finish`, `signoff run signoff/ncs.toml -j 8 --record`
