@@ -175,13 +175,19 @@ word count of the last body beat. Both response ports hold their low bit at
 0. With these listed under ``[[allow]]``, ``signoff run --only structure``
 passes (7 of 7). The 17 shorts are the router's last shorts (22 markers).
 
-The run was still in its ``routing`` check, which checks the routed wires
-tile by tile and splits a tile that runs out of time, when this record was
-last written, three hours after it started. The verdicts of ``routing``,
-``slack``, ``electrical``, ``corners``, ``parasitics``, ``goals`` and
-``record`` are therefore not in it, and ``runs/signoff.csv`` keeps the
-figures of the source checks. The slack below is read from the timing
-reports that the run had written, functional mode:
+The run took 3 h 20 min, most of it in the ``routing`` check, which checks
+the routed wires tile by tile and splits a tile that runs out of time. It
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ncs (not signed off): 18 passed; failed: rtl, structure, routing, ir, lvs, slack, clocks, electrical; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``routing`` found the router's violations again (129 end-of-line
+keep-outs and 22 shorts on M2 to M4 among them), ``electrical`` 137 pins
+over the 320 ps slew limit at SS (worst 386 ps, in lane 1), and
+``corners`` and ``parasitics`` passed. ``runs/signoff.csv`` holds the
+run's 18 figures. Slack, functional mode:
 
 ======= =========== ==========
 corner  setup WNS   hold WNS
@@ -191,7 +197,8 @@ TT      +133.3 ps   -9.9 ps
 FF      +188.8 ps   -13.9 ps
 ======= =========== ==========
 
-The worst setup paths run from ``u_side_writer/offer[5]`` into a LENGTH
+At SS 506 of 86,803 endpoints miss setup (TNS -4.61 ns), and at FF 92
+miss hold. The worst setup paths run from ``u_side_writer/offer[5]`` into a LENGTH
 encoder's ``difference`` register (-31.4 ps) and from an ingest descriptor
 queue into the compactor's drop decoder (-26 ps). The worst hold paths end
 at ingest registers, some from ``s_axis_tuser`` with its zero minimum input
