@@ -40,11 +40,12 @@ export SYNTH_ARGS     = -noabc
 
 # floorplan
 # Cells, taps and macros fill 53% of a 1.4:1 core. NCS_CELL_AREA is the
-# placed standard-cell and tap area in um2, and the only number to change.
-# It is the standard-cell and tap area of the global-routed database of the
-# frozen RTL (37,627 um2, hold buffers included), which gives a die of
-# 377.8 x 271.1 um.
-export NCS_CELL_AREA  ?= 37627
+# standard-cell and tap area in um2 that the core is sized for, and the only
+# number to change. The frozen RTL has 35,350 um2 after global placement and
+# about 37,300 um2 after repair, tree and hold buffers. 36,700 lies between
+# them, so the placed and the final database both stay within 53 +- 2%.
+# It gives a die of 374.8 x 268.9 um.
+export NCS_CELL_AREA  ?= 36700
 export NCS_MACRO_AREA  = 15256
 NCS_CORE_SIZE := $(shell awk 'BEGIN { \
     area = ($(NCS_CELL_AREA) + $(NCS_MACRO_AREA)) / 0.53; \

@@ -26,10 +26,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# M5 straps cross the macros' horizontal M4 supply pins.
+# M5 straps cross the macros' horizontal M4 supply pins. They are twice as
+# dense as the core's, because at 5.4 um the data buffer's macros dropped
+# 21.8 mV on VDD, about 11 mV more than the cells around them.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeram7_64x256 fakeregfile_64x64} \
     -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
