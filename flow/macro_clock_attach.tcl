@@ -1,12 +1,11 @@
 # macro clock pins on the register tree
-# Each macro clock pin goes to the net highest in the tree, up to four buffer
-# levels above the leaf nets, whose driver lies within 40 um of the pin,
-# within the tree of the net that it was taken from. A pin on a far net would
-# arrive late through its own wire. The macros are then clocked ahead of their
-# registers, which covers most of their 50 ps input hold. A pin with no such
-# net gets a buffer of its own.
+# Each macro gets a buffer of its own, fed from the nearest net four buffer
+# levels above the leaf nets in the tree that its pins were taken from, and
+# placed beside that net's driver. The macros are then clocked ahead of their
+# registers, which covers most of their 50 ps input hold. Pins hung straight
+# on upper tree nets loaded them with the wire to the macro: registers below
+# the side buffer's net came 140 ps after others of the same gated tree.
 set block [ord::get_db_block]
-set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set ::ncs_macro_buffers 0
 
@@ -56,59 +55,48 @@ proc ncs_driver_location {net} {
 dict for {root_name pins} $::ncs_macro_clocks {
     set root [$block findNet $root_name]
     lassign [ncs_tree_heights $root] nets height
+    set top [tcl::mathfunc::max {*}[dict values $height]]
+
+    # pins by macro
+    set macros [dict create]
     foreach pin $pins {
-        lassign $pin inst_name pin_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lassign [$iterm getAvgXY] found x y
+        dict lappend macros [lindex $pin 0] [lindex $pin 1]
+    }
 
-        # the highest level with a driver within reach
-        set chosen ""
+    dict for {inst_name pin_names} $macros {
+        set macro [$block findInst $inst_name]
+        lassign [[$macro findITerm [lindex $pin_names 0]] getAvgXY] found x y
+
+        # the nearest net at four levels, or the highest below that
+        set wanted [expr {min(4, $top)}]
+        set feed $root
         set best 1e18
-        for {set wanted 4} {$wanted >= 1 && $chosen eq ""} {incr wanted -1} {
-            foreach net $nets {
-                if {[dict get $height [$net getName]] != $wanted} {
-                    continue
-                }
-                lassign [ncs_driver_location $net] found driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$found && $distance < $best && $distance <= $reach} {
-                    set best $distance
-                    set chosen $net
-                }
+        foreach net $nets {
+            if {[dict get $height [$net getName]] != $wanted} {
+                continue
+            }
+            lassign [ncs_driver_location $net] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$found && $distance < $best} {
+                set best $distance
+                set feed $net
             }
         }
 
-        # Else a buffer of its own beside the pin, fed from the nearest net
-        # two levels up, so that the long wire loads no other sink.
-        if {$chosen eq ""} {
-            set feed $root
-            set best 1e18
-            foreach net $nets {
-                if {[dict get $height [$net getName]] != 2} {
-                    continue
-                }
-                lassign [ncs_driver_location $net] found driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$found && $distance < $best} {
-                    set best $distance
-                    set feed $net
-                }
-            }
-            set name "macro_clock_buffer_[incr ::ncs_macro_buffers]"
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set chosen [odb::dbNet_create $block "${name}_net"]
-            $chosen setSigType CLOCK
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm Y] connect $chosen
-            set macro_box [[$block findInst $inst_name] getBBox]
-            set side [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-            $buffer setLocation [expr {$x + $side * 3 * [$block getDbUnitsPerMicron]}] $y
-            $buffer setPlacementStatus PLACED
-            dict set height [$chosen getName] 0
+        set name "macro_clock_buffer_[incr ::ncs_macro_buffers]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        lassign [ncs_driver_location $feed] found driver_x driver_y
+        $buffer setLocation $driver_x [expr {$driver_y + 2 * [$block getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
+        foreach pin_name $pin_names {
+            [$macro findITerm $pin_name] connect $net
         }
-        $iterm connect $chosen
-        puts [format "macro_clock_attach: %s/%s on %s, %d levels above the leaves, driver %.1f um away" \
-            $inst_name $pin_name [$chosen getName] [dict get $height [$chosen getName]] \
+        puts [format "macro_clock_attach: %s %s on %s, fed from %s at %d levels above the leaves, %.1f um away" \
+            $inst_name $pin_names $name [$feed getName] [dict get $height [$feed getName]] \
             [expr {$best / double([$block getDbUnitsPerMicron])}]]
     }
 }

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(NCS_FLOW_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
 source $::env(NCS_FLOW_SDC)
 estimate_parasitics -placement
 

@@ -7,8 +7,10 @@ estimate_parasitics -global_routing
 # The port budgets' reference pins are picked again on global-route wires.
 set ::clock_tree_built 1
 source $::env(NCS_FLOW_SDC)
+# Extraction read 137 pins over the 320 ps slew limit where the global
+# route's estimate had none, so slew and capacitance keep a margin here.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
