@@ -467,11 +467,13 @@ sized from a placed cell and tap area of 33,700 um2: (33,700 + 15,256) / 0.53
 = 92,400 um2, 359.9 x 257.0 um on the row and site grid. At RTL freeze
 (commit 9f2b5d8) the placed cells and taps take 35,305 um2, which gives
 (35,305 + 15,256) / 0.53 = 95,398 um2: a core of 365.9 x 261.4 um and a die
-of 370.2 x 265.7 um. After global route, with the clock tree and its repair
-and hold buffers, the cells and taps take 37,627 um2, which gives
-(37,627 + 15,256) / 0.53 = 99,779 um2: a core of 373.5 x 266.8 um and a die of
-377.8 x 271.1 um (102,410 um2). That outline is the next build's, and it
-joins the limits once a routed database confirms it. Data flows west to east:
+of 370.2 x 265.7 um. After global placement the frozen RTL takes about 35,350 um2 of cells and
+taps, and after routing about 37,300 um2, with the clock tree, its repair and
+the hold buffers. The core is sized for 36,700 um2, between the two, so that
+the placed and the final database both lie within 53 +- 2%:
+(36,700 + 15,256) / 0.53 = 98,030 um2, a core of 370.44 x 264.60 um on the
+row and site grid and a die of 374.76 x 268.92 um (100,781 um2). That outline
+joins the limits. Data flows west to east:
 
 ============== =============================================================
 band           contents

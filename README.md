@@ -55,14 +55,14 @@ the second review of the plan (design review, DR-9).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). The core of
-run 11 was sized from the global-route cell area of run 09 (37,627 um2). On
-the routed database of run 11 the standard cells and taps take 37,306 um2
-and the macros 15,256 um2, 52.76% of the 373.5 x 266.8 um core (99,625
-um2), inside the 52 to 54% that the floorplan rules allow. At exactly 53%
-the same area would need 99,174 um2. The outline therefore stays: a core of
-373.5 x 266.8 um and a die of 377.8 x 271.1 um (102,410 um2), which joins
-the limits. Later RTL changes need a reason from a report, a review or a
+The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). After global
+placement its standard cells and taps take about 35,350 um2, and on the
+routed database of run 11 they took 37,306 um2. The floorplan rules hold the
+placed database to 53 +- 2% in CI, and `utilization` holds the final one to
+52 to 54%. Run 11's core, sized from the routed area, left the placed
+database at 50.8%, so from run 12 on the core is sized for 36,700 um2, which
+lies between the two: a core of 370.44 x 264.60 um (98,018 um2) and a die of
+374.76 x 268.92 um (100,781 um2). This outline joins the limits. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 ## Tools
