@@ -25,11 +25,11 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 STAGE_INPUTS = \
 	$(RESULTS)/2_1_floorplan.odb:constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
-	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts grt route finish floorplan_rules stale clean picture test report rebank_slack own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish eco floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
 synth floorplan place cts finish: stale
 	$(ORFS) $@
@@ -42,6 +42,21 @@ place_gp: stale
 
 grt: stale
 	$(ORFS) grt
+
+# Timing ECO on the routed base database, written as the variant eco, whose
+# 6_final is the database that sign-off reads. Both corners read the base's
+# extraction, since ASAP7 has one set of rules. NCS_ECO_STOP=grt ends it
+# after the incremental global route.
+ECO_RESULTS    = $(WORK_HOME)/results/asap7/ncs/eco
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+eco:
+	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) NCS_ECO_STOP=$(NCS_ECO_STOP) \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+ifeq ($(NCS_ECO_STOP),)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+endif
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'
@@ -68,7 +83,7 @@ clean:
 # layout pictures of the placed and the final database (need xvfb-run)
 picture:
 	NCS_DB=$(RESULTS)/3_place.odb NCS_PNG=runs/placement.png xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
-	NCS_DB=$(RESULTS)/6_final.odb NCS_PNG=runs/layout.png NCS_VIEW=routed xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
+	NCS_DB=$(ECO_RESULTS)/6_final.odb NCS_PNG=runs/layout.png NCS_VIEW=routed xvfb-run -a openroad -no_splash -exit scripts/layout_picture.tcl
 
 # the project's test command
 test:
@@ -80,23 +95,27 @@ report:
 	NCS_STAGE=$(STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_report.tcl NCS_STAGE=$(STAGE) RUN_LOG_NAME_STEM=report_$(STAGE)
 
 # read path slack of each rebanked macro at SS, final database and SPEF by default
-REBANK_STAGE ?= 6_final
+REBANK_STAGE   ?= 6_final
+REBANK_RESULTS ?= $(ECO_RESULTS)
 rebank_slack:
-	NCS_DB=$(RESULTS)/$(REBANK_STAGE).odb NCS_SPEF=$(wildcard $(RESULTS)/$(REBANK_STAGE).spef) \
+	NCS_DB=$(REBANK_RESULTS)/$(REBANK_STAGE).odb NCS_SPEF=$(wildcard $(REBANK_RESULTS)/$(REBANK_STAGE).spef) \
 		openroad -no_init -no_splash -exit scripts/rebank_slack.tcl
 
 # the project's own checks, on the final database unless STAGE is given
 own_checks:
-	bash scripts/own_checks.sh $(if $(filter-out 3_place,$(STAGE)),$(STAGE),6_final)
+	NCS_RESULTS=$(if $(filter-out 3_place,$(STAGE)),$(RESULTS),$(ECO_RESULTS)) \
+		bash scripts/own_checks.sh $(if $(filter-out 3_place,$(STAGE)),$(STAGE),6_final)
 
-# the whole sign-off: the level from a clean build to GDS, the signoff
-# command in both modes at all corners, and the project's own checks
+# the whole sign-off: the level from a clean build to GDS and its timing
+# ECO, the signoff command in both modes at all corners, and the project's
+# own checks
 signoff:
 	$(MAKE) clean
 	$(MAKE) grt
 	$(MAKE) route
 	$(MAKE) finish
+	$(MAKE) eco
 	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
 	status=$$?; \
-	bash scripts/own_checks.sh 6_final || status=1; \
+	NCS_RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh 6_final || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/asap7/ncs/base
+results="${NCS_RESULTS:-build/flow/results/asap7/ncs/base}"
 stage="${1:-6_final}"
 database="$results/$stage.odb"
 netlist="$results/$stage.v"
