@@ -23,9 +23,10 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # reads them. A change to flow/config.mk is not tracked: remove the first
 # result whose stage reads the changed setting.
 STAGE_INPUTS = \
+	$(RESULTS)/1_1_yosys_canonicalize.rtlil:flow/synth_canonicalize.tcl \
 	$(RESULTS)/2_1_floorplan.odb:constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
-	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/clock_tree.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 

@@ -31,6 +31,7 @@ export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = $(NCS_ROOT)/flow/synth_canonicalize.tcl
 
 # Mapping without the stock adder cells and without the generic ABC pass
 # leaves SLVT at about a fifth of the cells. ABC_AREA stays 0

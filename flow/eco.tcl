@@ -81,6 +81,8 @@ log_cmd global_route -start_incremental
 # No repair moves a clock pin. A port register whose clock comes more than
 # 40 ps after the mean at SS is hung on the nearest buffer output of its own
 # tree that is 10 to 35 ps ahead of the mean, and both nets are routed again.
+# The buffer must lie within 30 um and take at most three moved pins: a
+# first trial without these bounds put 20 pins on one net, up to 148 um away.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set port_cells [ncs_port_registers]
 lassign [::clock_arrival::measure clk] name pins means
@@ -99,6 +101,7 @@ if {[llength $late] / 2 > 24} {
     set late {}
 }
 set ahead [dict create]
+set taken [dict create]
 foreach {inst offset} $late {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -117,18 +120,23 @@ foreach {inst offset} $late {
     }
     lassign [$inst getLocation] x y
     set chosen ""
-    set best 1e18
+    set best [expr {30 * [$block getDbUnitsPerMicron]}]
     foreach {buffer lead} [dict get $ahead [$root getName]] {
+        if {[dict exists $taken [$buffer getName]] && [dict get $taken [$buffer getName]] >= 3} {
+            continue
+        }
         lassign [$buffer getLocation] buffer_x buffer_y
         set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-        if {$distance < $best} {
+        if {$distance <= $best} {
             set best $distance
             set chosen $buffer
         }
     }
     if {$chosen eq ""} {
+        puts [format "eco: %s %.1f ps late, no tree buffer within reach" [$inst getName] [expr {$offset * 1e12}]]
         continue
     }
+    dict incr taken [$chosen getName]
     $clock_pin disconnect
     $clock_pin connect [[$chosen findITerm Y] getNet]
     incr moved
