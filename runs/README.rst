@@ -29,10 +29,16 @@ run record                     stage reached    WNS       TNS       hold    over
 11  11_full_pass.rst          global route     0.0 ps    0         +0.4 ps 0        n/a   37,301 um2, 273,703 cells
 11  11_full_pass.rst          sign-off         -31.4 ps  n/a       -13.9   0        234   37,306 um2 and taps, 52.76%;
                                                                     ps (FF)                17 LVS shorts
+12  12_clock_tree.rst          global route     -0.65 ps  n/a       0.0 ps  0        n/a   260,768 cells; flow's view
+12  12_clock_tree.rst          detailed route   -36.1 ps  -1.69 ns  -12.3   0        0     53.61%, 273,328 instances;
+                                                                    ps (FF)                flow's extraction, own STA
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
-propagated clocks). ``placement.png`` is the placed database of run 11,
-instances coloured by module, and ``layout.png`` its routed database.
+propagated clocks). ``placement.png`` is the placed database of run 12,
+instances coloured by module, and ``layout.png`` its routed database
+before the timing ECO. The detailed-route row of run 12 is the ECO
+script's own timing of the routed database with the flow's extraction, not
+sign-off's.
