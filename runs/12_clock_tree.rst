@@ -163,9 +163,34 @@ in the scan for changed nets (``eco.tcl, 225 Invalid method``), whose cause
 has not been found. It did not reach the incremental global route, and no
 ECO database of this run exists.
 
+Sign-off, in part
+-----------------
+
+``signoff run --only slack,clocks,electrical -j 3`` on this run's base
+database (an uncommitted copy of ``signoff/ncs.toml`` whose ``[files]``
+name the base variant, since the ECO database does not exist):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2568 s
+   FAIL  slack        28 of 36 items passed, 2572 s
+         fail setup/func/SS: -0.036122 ns (at least 0), g_lane[2].u_lane/g_decoder.u_decoder/odd_read$_SDFF_PP0_/QN to g_lane[2].u_lane/g_decoder.u_decoder/partial_position[56]$_DFF_P_/D; 176 of 86803 endpoints miss, by 1.678 ns in all
+         fail output_setup/func/SS: -0.011743 ns (at least 0), u_ingest/window_write[2]$_SDFF_PP0_/QN to scan_out[11]; 1 of 362 endpoints miss
+         fail hold/func/TT: -0.00621 ns (at least 0), ... 2 of 86803 endpoints miss
+         fail hold/func/FF: -0.012253 ns (at least 0), g_lane[2].u_lane/split_lengths[166]$_DFFE_PP_/QN to g_lane[2].u_lane/split_lengths[134]$_DFFE_PP_/SI; 179 of 86803 endpoints miss, by 0.5321 ns in all
+
+=============== ====================================== ======================================
+check           run 11                                 run 12 (base, before the ECO)
+=============== ====================================== ======================================
+electrical      137 pins over 320 ps at SS, fail       pass
+setup at SS     -31.4 ps, 506 endpoints, -4.61 ns      -36.1 ps, 176 endpoints, -1.68 ns
+hold at FF      -13.9 ps, 92 endpoints                 -12.3 ps, 179 endpoints, -0.53 ns
+hold at SS, TT  -6.2 ps, -9.9 ps                       -1.7 ps, -6.2 ps
+=============== ====================================== ======================================
+
 Not run
 -------
 
 On this run: sign-off's routing, antenna, DRC, LVS, IR, power, equivalence
-and register checks, the bench on its netlist, the own checks other than
+and register checks (only slack, clocks and electrical were run), the bench on its netlist, the own checks other than
 ``utilization`` and ``slvt_share``, and the timing ECO's detailed route.

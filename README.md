@@ -28,7 +28,7 @@ run 11 was built with the flow of commit 975debe and judged by `signoff`
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | sign-off, extracted: setup -31.4 ps at SS, 506 endpoints, TNS -4.61 ns (`u_side_writer/offer[5]` to a LENGTH encoder); hold -6.2 ps at SS, -9.9 ps at TT and -13.9 ps at FF: **open** | 11 |
+| core clock | 1.0 GHz at SS | sign-off, extracted, run 12 base database before the ECO: setup -36.1 ps at SS, 176 endpoints, TNS -1.68 ns; hold -1.7 ps at SS, -6.2 ps at TT, -12.3 ps at FF (179 endpoints); run 11: setup -31.4 ps, 506 endpoints: **open** | 11, 12 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
 | size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,723 instances routed: **open** | 11 |
