@@ -188,6 +188,10 @@ hold at FF      -13.9 ps, 92 endpoints                 -12.3 ps, 179 endpoints, 
 hold at SS, TT  -6.2 ps, -9.9 ps                       -1.7 ps, -6.2 ps
 =============== ====================================== ======================================
 
+The clocks check of the same run (port skew and clock-pin slew) had not
+reported when this record was written, so run 12's port skew has no
+sign-off figure. The tree's own estimate above is the only one.
+
 Not run
 -------
 
