@@ -30,7 +30,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl
 
-.PHONY: synth floorplan place place_gp cts grt route finish eco floorplan_rules stale clean picture test report rebank_slack own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish eco views floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
 synth floorplan place cts finish: stale
 	$(ORFS) $@
@@ -58,6 +58,22 @@ ifeq ($(NCS_ECO_STOP),)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 endif
+
+# hand-off views of the final database in build/views: GDS, abstract LEF,
+# Liberty at SS and FF, netlist, SPEF and SDC. Each Liberty view is written
+# in a session of its own, because with both corners loaded the fast view
+# takes the slow corner's clock-to-output.
+VIEWS = $(CURDIR)/build/views
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) FLOW_VARIANT=eco CORNERS=$$corner NCS_VIEWS=$(VIEWS) run \
+			RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/ncs.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ncs.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ncs.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/ncs.sdc
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'
@@ -116,6 +132,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) finish
 	$(MAKE) eco
+	$(MAKE) views
 	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
 	status=$$?; \
 	NCS_RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh 6_final || status=1; \

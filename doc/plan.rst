@@ -510,13 +510,18 @@ has passed the stripe end and holds nothing, and forced on by reset. Lanes
 beyond a stripe's depth stay gated. In idle only the ingest front, the
 registers and the gate enables are clocked.
 
-The macros' clock pins are taken off the nets before the tree is built and
-hung afterwards on the highest net of their own branch, up to four buffer
-levels above the leaf buffers, whose driver lies within 40 um of the pin. A
-pin with no such net gets a buffer of its own beside it, fed from two levels
-above the leaves. The ``axil_clk`` tree is three levels deep against about
-eight for ``clk``, so a chain of buffers at its root brings its mean arrival
-at SS within about 15 ps of the mean of ``clk`` before timing repair.
+The macros' clock pins are taken off the nets before the tree is built.
+Afterwards each macro gets a clock buffer of its own, fed from the nearest
+net four buffer levels above the leaf nets of its branch and placed beside
+that net's driver, so that the macros are clocked ahead of their registers
+and no tree net carries the wire to a macro. The ``axil_clk`` tree is three
+levels deep against about eight for ``clk``, so a chain of buffers at its
+root brings its mean arrival at SS within about 15 ps of the mean of
+``clk`` before timing repair. The tree builder balances the gated groups
+with chains of delay buffers above their gates. Where port registers come
+more than 30 ps after the mean, buffers are taken out of the lowest such
+chain above them, as long as no port register below it comes more than
+30 ps early.
 
 Scan replaces plain flops by ``SDFH`` flops and stitches 16 chains by
 location, one clock domain to a chain, ``axil_clk`` on its own chain. The

@@ -1,0 +1,77 @@
+Marowijne-NCS integration notes
+===============================
+
+The block ``ncs`` is delivered as a flat hard macro with its supply pins on
+M9. These notes give what the chip's top level must provide and what it
+receives. Ports, registers and reset behaviour are in the interface
+reference, and the outline, pin sides and clocking in the specification.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database to
+``build/views``:
+
+=============== ===============================================================
+file            contents
+=============== ===============================================================
+``ncs.gds``     layout, standard cells merged; the SRAM macros are black boxes
+                with their LEF pins, as the kit gives no layout for them
+``ncs.lef``     abstract: outline, pins, obstructions on M1 to M9
+``ncs_slow.lib`` timing model at SS (0.63 V, 100 C)
+``ncs_fast.lib`` timing model at FF
+``ncs.v``       final netlist, physical-only cells removed
+``ncs.spef``    extraction of the final database
+``ncs.sdc``     the constraints as the flow wrote them on the final database
+=============== ===============================================================
+
+Each timing model is written in a session that loads its corner alone,
+because with both corners loaded the fast model took the slow corner's
+clock-to-output. The models are written without the driving cell of the
+block's own constraints, which would otherwise be counted into every arc,
+and with a source latency of zero, so that they hold only the block's own
+insertion delay. The SRAM macros have typical views only. Every arc that
+passes through a macro is therefore an estimate, and the constraints derate
+those arcs by 10%. ASAP7 has one set of extraction rules, so the one SPEF
+serves both corners.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``axil_clk`` enter on the north edge. ``axil_clk`` must come
+from the chip's divider with its rising edges on rising edges of ``clk`` at
+the block's pins, because every path between the two clocks is timed as a
+single-cycle path of 1.0 ns. The block balances the two trees to each
+other at its own registers, so the top must deliver the two edges with no
+skew of its own between the pins, or include that skew in its timing of
+the block. The port budgets count from the mean clock arrival at the port
+registers, with the outside shares of the specification: 400 ps each way on
+the input stream, 500 ps on the output stream and 1.0 ns on the register
+port.
+
+``rst_n`` and ``axil_rst_n`` are synchronous to their clocks and pass two
+flops inside the block, so the top can drive them from its own reset
+synchronizers. Their minimum lengths are in the specification (Resets and
+clocks).
+
+Supplies
+--------
+
+VDD and VSS lie as pin shapes on M9, on the block's M8 and M9 mesh, and the
+chip grid must land on them. The block's static drop is measured with ideal
+supplies at those shapes. The chip's own drop up to the pins adds to it,
+so the top must keep its share within what the chip's budget leaves after
+the block's figure in the README.
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry only the
+block's supply mesh, so no top-level wire can cross the block.
+
+Scan
+----
+
+Scan shift runs at 100 MHz with ``scan_en`` high. The 16 chains run from
+``scan_in[i]`` to ``scan_out[i]`` on the south edge, one clock domain to a
+chain, with the ``axil_clk`` flops on a chain of their own. Every scan flop
+has only an inverting output, so a chain inverts each bit at every flop it
+passes. ``scan_en`` is also the test enable of every clock gate, which
+holds all gates open during shift.

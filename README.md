@@ -88,14 +88,16 @@ placed database and the floorplan rules. The flow alone:
     make route         # detailed routing at 12 threads
     make finish        # fill and GDS
     make eco           # timing ECO on the routed database (variant eco)
+    make views         # hand-off views of the ECO database in build/views
     make report STAGE=4_1_cts   # slack at both corners, clock means, size
     make own_checks    # the project's own checks on the final database
     make floorplan_rules
     make picture       # placed and routed pictures
     make rebank_slack  # read-path slack of the rebanked macros
 
-The whole sign-off, from a clean build to GDS, the `signoff` command in both
-modes at every corner (with `--record`) and the project's own checks:
+The whole sign-off, from a clean build to GDS and the timing ECO, the
+hand-off views, the `signoff` command in both modes at every corner (with
+`--record`) and the project's own checks:
 
     make signoff
 
@@ -115,7 +117,7 @@ checked for staleness by the model's tests).
 | `flow/` | ORFS configuration and hooks |
 | `scripts/` | the project's own checks (utilization, SLVT share, floorplan rules, scan chains, unknowns after reset, idle power, rebank latency), stage report, layout picture |
 | `signoff/` | configuration, locked limits, pending misses |
-| `doc/` | specification, interface reference, design review |
+| `doc/` | specification, interface reference, integration notes, rebank map, design review |
 | `runs/` | run table and records |
 
 ## Open items
