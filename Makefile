@@ -59,21 +59,23 @@ ifeq ($(NCS_ECO_STOP),)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 endif
 
-# hand-off views of the final database in build/views: GDS, abstract LEF,
-# Liberty at SS and FF, netlist, SPEF and SDC. Each Liberty view is written
-# in a session of its own, because with both corners loaded the fast view
-# takes the slow corner's clock-to-output.
-VIEWS = $(CURDIR)/build/views
+# hand-off views of the ECO's final database, or of VIEWS_VARIANT's, in
+# build/views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
+# SDC. Each Liberty view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow corner's clock-to-output.
+VIEWS         = $(CURDIR)/build/views
+VIEWS_VARIANT ?= eco
+VIEWS_RESULTS  = $(WORK_HOME)/results/asap7/ncs/$(VIEWS_VARIANT)
 views:
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-		$(ORFS) FLOW_VARIANT=eco CORNERS=$$corner NCS_VIEWS=$(VIEWS) run \
+		$(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner NCS_VIEWS=$(VIEWS) run \
 			RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/ncs.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/ncs.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/ncs.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/ncs.sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/ncs.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/ncs.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ncs.spef
+	cp $(VIEWS_RESULTS)/6_final.sdc $(VIEWS)/ncs.sdc
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'

@@ -232,13 +232,11 @@ check_placement -verbose
 
 # changed nets
 set touched [dict create]
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [list [footprint $inst] [$inst getLocation] [$inst getOrient]]} {
         continue
     }
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -254,45 +252,6 @@ foreach net [$block getNets] {
         dict set touched [$net getName] $net
     }
 }
-
-# scan enables beside changed cells
-# A new or moved cell can leave a neighbouring flop's SE pin without an
-# access point, and the router then stops with DRT-1231 some 20 minutes into
-# its first iteration, once for each such pin. The scan-enable nets of the
-# flops within 1 um of a changed cell, in its row and the rows next to it,
-# are routed again from the start. They carry no functional timing.
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set gap [expr {1 * [$block getDbUnitsPerMicron]}]
-set enables 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    set height [$box getDY]
-    foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-        if {![dict exists $rows $row]} {
-            continue
-        }
-        foreach entry [dict get $rows $row] {
-            lassign $entry low high neighbour
-            if {$high < [$box xMin] - $gap || $low > [$box xMax] + $gap} {
-                continue
-            }
-            set enable [$neighbour findITerm SE]
-            if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
-                continue
-            }
-            set net [$enable getNet]
-            if {![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] $net
-                incr enables
-            }
-        }
-    }
-}
-puts "eco: $enables scan-enable nets beside changed cells routed again"
 
 set rewired 0
 dict for {name net} $touched {
