@@ -5,9 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES   ?= 8
 ROUTE_CORES ?= 12
 
+# VARIANT names the flow variant of a build, so that a new build can run
+# beside the last one
+VARIANT  ?= base
 WORK_HOME = $(CURDIR)/build/flow
-RESULTS   = $(WORK_HOME)/results/asap7/ncs/base
-LOGS      = $(WORK_HOME)/logs/asap7/ncs/base
+RESULTS   = $(WORK_HOME)/results/asap7/ncs/$(VARIANT)
+LOGS      = $(WORK_HOME)/logs/asap7/ncs/$(VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 is left out because it has no scan twin.
@@ -16,6 +19,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 

@@ -45,28 +45,27 @@ Read path slack
 
 The read path runs from the macro's read clock through its 218 ps access,
 the bank select and the wire to the read data register. On the final
-database of run 11 (``make rebank_slack``: SS, the flow's extracted SPEF,
+database of run 12 (``make rebank_slack`` on its base variant: SS, the flow's extracted SPEF,
 the functional SDC with propagated clocks, the macros derated by 10%), the
 worst read path of each macro has this slack:
 
 ======================================= ============ ==================================
 macro                                   slack at SS  worst endpoint
 ======================================= ============ ==================================
-``u_data_buffer/u_bank0_slice0/u_ram``  614.6 ps     ``u_data_buffer/read_data[57]``
-``u_data_buffer/u_bank1_slice0/u_ram``  678.1 ps     ``u_data_buffer/read_data[63]``
-``u_data_buffer/u_bank0_slice1/u_ram``  654.5 ps     ``u_data_buffer/read_data[83]``
-``u_data_buffer/u_bank1_slice1/u_ram``  745.5 ps     ``u_data_buffer/read_data[85]``
-``u_data_buffer/u_bank0_slice2/u_ram``  765.9 ps     ``u_data_buffer/read_data[189]``
-``u_data_buffer/u_bank1_slice2/u_ram``  783.8 ps     ``u_data_buffer/read_data[189]``
-``u_data_buffer/u_bank0_slice3/u_ram``  748.9 ps     ``u_data_buffer/read_data[255]``
-``u_data_buffer/u_bank1_slice3/u_ram``  777.7 ps     ``u_data_buffer/read_data[255]``
-``u_side_buffer/u_bank0_slice0/u_ram``  577.0 ps     ``u_side_buffer/read_data[0]``
-``u_side_buffer/u_bank1_slice0/u_ram``  614.0 ps     ``u_side_buffer/read_data[0]``
-``u_side_buffer/u_bank0_slice1/u_ram``  487.4 ps     ``u_side_buffer/read_data[105]``
-``u_side_buffer/u_bank1_slice1/u_ram``  514.8 ps     ``u_side_buffer/read_data[105]``
+``u_data_buffer/u_bank0_slice0/u_ram``  649.5 ps     ``u_data_buffer/read_data[40]``
+``u_data_buffer/u_bank1_slice0/u_ram``  660.4 ps     ``u_data_buffer/read_data[44]``
+``u_data_buffer/u_bank0_slice1/u_ram``  690.4 ps     ``u_data_buffer/read_data[101]``
+``u_data_buffer/u_bank1_slice1/u_ram``  695.4 ps     ``u_data_buffer/read_data[111]``
+``u_data_buffer/u_bank0_slice2/u_ram``  710.4 ps     ``u_data_buffer/read_data[187]``
+``u_data_buffer/u_bank1_slice2/u_ram``  725.9 ps     ``u_data_buffer/read_data[132]``
+``u_data_buffer/u_bank0_slice3/u_ram``  694.1 ps     ``u_data_buffer/read_data[255]``
+``u_data_buffer/u_bank1_slice3/u_ram``  727.0 ps     ``u_data_buffer/read_data[255]``
+``u_side_buffer/u_bank0_slice0/u_ram``  561.7 ps     ``u_side_buffer/read_data[4]``
+``u_side_buffer/u_bank1_slice0/u_ram``  590.6 ps     ``u_side_buffer/read_data[4]``
+``u_side_buffer/u_bank0_slice1/u_ram``  476.3 ps     ``u_side_buffer/read_data[70]``
+``u_side_buffer/u_bank1_slice1/u_ram``  506.2 ps     ``u_side_buffer/read_data[70]``
 ======================================= ============ ==================================
 
-The worst read path has 487.4 ps of slack. Every figure is an estimate,
+The worst read path has 476.3 ps of slack. Every figure is an estimate,
 because the macros have typical views only, which the constraints derate by
-10%. On the tree's database of the same build, with placement wires, the
-slack was 499.8 to 783.2 ps.
+10%. On run 11's final database the slack was 487.4 to 783.8 ps.

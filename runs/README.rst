@@ -32,6 +32,10 @@ run record                     stage reached    WNS       TNS       hold    over
 12  12_clock_tree.rst          global route     -0.65 ps  n/a       0.0 ps  0        n/a   260,768 cells; flow's view
 12  12_clock_tree.rst          detailed route   -36.1 ps  -1.69 ns  -12.3   0        0     53.61%, 273,328 instances;
                                                                     ps (FF)                flow's extraction, own STA
+12  13_timing_eco.rst          sign-off         -36.1 ps  -1.68 ns  -12.3   0        n/a   53.61%; no LVS short;
+                                                                    ps (FF)                VDD drop 2.61%
+13  13_timing_eco.rst          ECO, detailed    +5.8 ps   0         +5.0 ps n/a      n/a   ECO's own timer; route
+                               route                                (FF)                   stopped by DRT-1231
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
@@ -41,4 +45,6 @@ propagated clocks). ``placement.png`` is the placed database of run 12,
 instances coloured by module, and ``layout.png`` its routed database
 before the timing ECO. The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
-sign-off's.
+sign-off's, and so is run 13's, which never reached a routed database. The
+DRC column of run 12's sign-off row counts the violations of sign-off's
+routing check.

@@ -11,43 +11,47 @@ macros.
 ![routed database of run 12 before its timing ECO, signal wires on M2 to M7](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The whole
-`signoff` run was last made on run 11 ([runs/11_full_pass.rst](runs/11_full_pass.rst)),
-in both modes at every corner, and gave `SIGNOFF FAIL` with 18 checks
-passed. Run 12 ([runs/12_clock_tree.rst](runs/12_clock_tree.rst)) rebuilt
-the design from an empty build folder on a core sized for CI's floorplan
-rule, with each macro on a clock buffer of its own, the port registers'
-delay chains trimmed and a denser macro grid, and routed it with no router
-violation. Sign-off has not yet judged run 12 or the timing ECO, and every
-known miss stands in `signoff/pending` with its figure.
+`signoff` run was last made on run 12's routed database
+([runs/13_timing_eco.rst](runs/13_timing_eco.rst)), in both modes at every
+corner. LVS, DRC, IR drop, electrical rules and the gate-level bench
+pass there. Setup and hold at the core clock, port skew and one
+clock pin's slew remain open, as does the comparison of the final netlist
+with the RTL, whose fix in synthesis is proved on a new synthesis but not
+yet on a routed build. The timing ECO (`make eco`) repaired setup and hold
+on its own timer, but its incremental detailed route stopped on a router
+error (DRT-1231) in both attempts, so no ECO database exists. Every known
+miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
 Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
-run 11 was built with the flow of commit 975debe and judged by `signoff`
-1.6d, run 12 with the flow of commit 4de4d02.
+run 11 was built with the flow of commit 975debe, run 12 with the flow of
+commit 4de4d02, and both were judged by `signoff` 1.6d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | sign-off, extracted, run 12 base database before the ECO: setup -36.1 ps at SS, 176 endpoints, TNS -1.68 ns; hold -1.7 ps at SS, -6.2 ps at TT, -12.3 ps at FF (179 endpoints); run 11: setup -31.4 ps, 506 endpoints: **open** | 11, 12 |
+| core clock | 1.0 GHz at SS | sign-off, extracted, run 12: setup -36.1 ps at SS, 176 endpoints, TNS -1.68 ns; hold -1.7 ps at SS, -6.2 ps at TT, -12.3 ps at FF (179 endpoints); output setup -11.7 ps to `scan_out[11]`: **open** | 12 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
 | size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,723 instances routed: **open** | 11 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 51.6% placed, 53.61% on the final database | 12 |
 | SLVT share | at most 35% of cells | 18.34% on the final database | 12 |
-| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 487.4 to 783.8 ps of slack at SS (estimate, typical macro views) | 11 |
-| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 11 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 476.3 to 727.0 ps of slack at SS (estimate, typical macro views) | 12 |
+| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 12 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 11 |
-| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 11 |
-| final netlist against the RTL | every register's next state | 311 of 42,222 registers differ, all from one register that synthesis recodes (see Open items); the fix takes effect at the next synthesis: **open** | 11 |
-| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 11 |
-| detailed route | no violation | no router violation after eight iterations (run 12); sign-off's routing and LVS not yet run on it, run 11 had 234 and 17 shorts: **open** | 11, 12 |
-| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 11 |
-| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 11 |
-| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 11 |
-| idle power | at most 15% of full load (standard cells) | 7.05%: 7.836 mW idle against 111.213 mW on the workload (TT, final netlist with the flow's SPEF) | 11 |
-| static IR drop | 3% per rail | sign-off: VDD 3.11% (21.8 mV, at a data buffer macro), VSS within the limit (run 11); the denser macro grid of run 12 took the flow's own VDD figure from 3.86% to 3.43%, sign-off not yet run on it: **open** | 11, 12 |
-| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 164.5 ps from their mean at SS; one clock pin at 142.4 ps slew at TT: **open** | 11 |
+| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 12 |
+| final netlist against the RTL | every register's next state | run 12: 311 registers differ, all from one register that synthesis recodes, and 9,902 more are left unmatched (see Open items); a new synthesis with the fix passes at the floorplan (7 of 7): **open** | 12 |
+| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
+| detailed route | no violation | no router violation after eight iterations; sign-off's routing check had not reported when this table was written: **open** | 12 |
+| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 12 |
+| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 12 |
+| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 12 |
+| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 12 |
+| idle power | at most 15% of full load (standard cells) | 7.13%: 7.962 mW idle against 111.664 mW on the workload (TT, final netlist with the flow's SPEF) | 12 |
+| static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 12 |
+| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 109.5 ps from their mean at SS, 12 of 1,263 over (run 11: 164.5 ps, about 500); one clock pin at 110.0 ps slew at TT: **open** | 12 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 12's routed database, Liberty at SS and FF | 12 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
@@ -133,33 +137,51 @@ figure. Beside it:
   runs with compressed swap in memory in front of a swap file, neither of
   which is part of the repository. With twelve iterations allowed, the
   route of run 12 reached no violation in its eighth, in 2 h 29 min.
-- Setup and hold misses with extracted parasitics (run 11: -31.4 ps at SS,
-  -13.9 ps at FF) and the 137 slew misses go to the timing ECO, `make eco`
-  (`flow/eco.tcl`), which `make signoff` now runs after `make finish` and
-  whose database sign-off reads. On run 11's database, up to its
-  incremental global route, the ECO's own timing with the extraction read
-  cleared every setup, hold and slew violation. Its detailed route, fill
-  and GDS have not been run yet, so no sign-off figure rests on it.
-- The final netlist differs from the RTL in the next state of 311 registers
-  (`rtl` in `signoff/pending`). Synthesis takes `choice_kind` of the LENGTH
-  encoders for a state machine and recodes it one-hot, and the comparison
-  pairs registers by name, so every register that reads it differs. A SAT
-  comparison of the encoder with its synthesized module, registers free,
-  showed the two equal in every state that the RTL can reach.
-  `flow/synth_canonicalize.tcl` keeps the binary code from the next
-  synthesis on. The 56 RTL registers without a partner are byte 15 of the
-  side writer's partial words, which is never read.
+- Setup and hold misses with extracted parasitics (run 12: -36.1 ps at
+  SS, -12.3 ps at FF) go to the timing ECO, `make eco` (`flow/eco.tcl`),
+  which `make signoff` runs after `make finish` and whose database
+  sign-off reads. On run 12's database the ECO's own timer, with the
+  flow's extraction on every net that it leaves alone, read setup +5.8 ps
+  at SS and hold +5.0 ps at FF after repair. Its incremental detailed
+  route then stopped in both attempts with DRT-1231 (a pin without an
+  access point) on the scan-enable pin of a flop that the ECO had not
+  touched, about 25 minutes into the router's first iteration
+  (runs/13_timing_eco.rst). No ECO database exists, so sign-off read the
+  base database.
+- Port skew: twelve port registers are more than 50 ps after the mean at
+  SS, the worst `output_kind[1]` at 109.5 ps. They are top-level enable
+  registers and ingest registers in the east half whose leaf buffers hang
+  on branches of the ungated tree that start in the west. On the tree's
+  estimate, their clock takes about 140 ps from a level-5 buffer at
+  x = 88 um, through a repeater and a leaf buffer, to registers at
+  x = 230 to 290 um, where the mean register takes about 50 ps. The
+  same leaf net gives the one clock pin over the slew limit
+  (`lane_enable[2]`, 110.0 ps at TT). No fix has been made yet.
+- The final netlist of run 12 differs from the RTL in the next state of
+  311 registers, and the comparison leaves 9,902 more unmatched (`rtl` in
+  `signoff/pending`). The 311 come from `choice_kind` of the LENGTH
+  encoders, which synthesis takes for a state machine and recodes
+  one-hot, while the comparison pairs registers by name. A SAT comparison
+  of the encoder with its synthesized module, registers free, showed the
+  two equal in every state that the RTL can reach.
+  `flow/synth_canonicalize.tcl` keeps the binary code, and `rtl` passes
+  (7 of 7) on the floorplan of a new synthesis with it. The 9,902
+  unmatched registers lie behind 105 RTL registers that the comparison
+  could not pair with registers that synthesis had merged (the packer's
+  read addresses, the lanes' `window_busy`), which reach 46 macro inputs.
+  Run 12's netlist gives the same result on its placed, clock-tree and
+  final databases, while run 11's final netlist, with the same register
+  names, had paired them. The cause is not known.
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
-- `make signoff` has not run from start to end as one command. Run 12 ran
-  its build steps one at a time from an empty build folder (`make place`,
-  `make grt`, `make route`, `make finish`); its timing ECO stopped before
-  the incremental global route with a Tcl error that is not yet explained
-  (runs/12_clock_tree.rst).
-- From the next synthesis on, the netlist changes in the LENGTH encoders
-  (the binary `choice_kind`), so run 12's database is older than the
-  committed flow and the next `make` rebuilds it from synthesis.
+- `make signoff` has not run from start to end as one command. Its build
+  steps, the ECO and the sign-off together take longer than one working
+  session on this machine (route 2 h 29 min, sign-off about 3 h 20 min),
+  so they were run as separate steps.
+- Run 12's database is older than the committed flow, whose synthesis
+  keeps the binary `choice_kind`. A new build from the committed flow
+  (`make grt VARIANT=run13`) was started and is not yet routed.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
