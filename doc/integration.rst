@@ -12,18 +12,18 @@ Views
 ``make views`` writes the hand-off views of the final database to
 ``build/views``:
 
-=============== ===============================================================
-file            contents
-=============== ===============================================================
-``ncs.gds``     layout, standard cells merged; the SRAM macros are black boxes
-                with their LEF pins, as the kit gives no layout for them
-``ncs.lef``     abstract: outline, pins, obstructions on M1 to M9
-``ncs_slow.lib`` timing model at SS (0.63 V, 100 C)
-``ncs_fast.lib`` timing model at FF
-``ncs.v``       final netlist, physical-only cells removed
-``ncs.spef``    extraction of the final database
-``ncs.sdc``     the constraints as the flow wrote them on the final database
-=============== ===============================================================
+================= ==============================================================
+file              contents
+================= ==============================================================
+``ncs.gds``       layout, standard cells merged; the SRAM macros are black boxes
+                  with their LEF pins, as the kit gives no layout for them
+``ncs.lef``       abstract: outline, pins, obstructions on M1 to M9
+``ncs_slow.lib``  timing model at SS (0.63 V, 100 C)
+``ncs_fast.lib``  timing model at FF
+``ncs.v``         final netlist, physical-only cells removed
+``ncs.spef``      extraction of the final database
+``ncs.sdc``       the constraints as the flow wrote them on the final database
+================= ==============================================================
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model took the slow corner's

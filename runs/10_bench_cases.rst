@@ -41,15 +41,15 @@ Each was seen to fail once with one expected byte changed in a scratch copy
 of its vectors, and the short-block stripe fails its stall check when the
 short blocks are left out.
 
-========================================= ========= ==========
-figure                                    measured  bar
-========================================= ========= ==========
-``bench_beats_per_cycle`` (workload)      1.000     1.0
-``bench_dense_beats_per_cycle``           1.000     1.0
-``bench_short_blocks_beats_per_cycle``    0.771     1.0, open
-RTL lines, branches covered               98.7%, 96.8%  90%
-mutants caught, all modules, control      27 of 30, 20 of 20  26, 14
-========================================= ========= ==========
+========================================= ================== =========
+figure                                    measured           bar
+========================================= ================== =========
+``bench_beats_per_cycle`` (workload)      1.000              1.0
+``bench_dense_beats_per_cycle``           1.000              1.0
+``bench_short_blocks_beats_per_cycle``    0.771              1.0, open
+RTL lines, branches covered               98.7%, 96.8%       90%
+mutants caught, all modules, control      27 of 30, 20 of 20 26, 14
+========================================= ================== =========
 
 The short-block stripe holds the input for 82 to 86 cycles at every root
 block (674 of 2,955 cycles), more than the 49 that the design review

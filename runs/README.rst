@@ -26,8 +26,8 @@ run record                     stage reached    WNS       TNS       hold    over
 09  09_routing.rst             detailed route   n/a       n/a       n/a     n/a      n/a   out of memory at 49 GB
 10  10_bench_cases.rst         synthesized      n/a       n/a       n/a     n/a      n/a   48 of 48 gate simulations;
                                netlist                                                     0.771 beats/cycle (DR-14)
-11  11_full_pass.rst          global route     0.0 ps    0         +0.4 ps 0        n/a   37,301 um2, 273,703 cells
-11  11_full_pass.rst          sign-off         -31.4 ps  n/a       -13.9   0        234   37,306 um2 and taps, 52.76%;
+11  11_full_pass.rst           global route     0.0 ps    0         +0.4 ps 0        n/a   37,301 um2, 273,703 cells
+11  11_full_pass.rst           sign-off         -31.4 ps  n/a       -13.9   0        234   37,306 um2 and taps, 52.76%;
                                                                     ps (FF)                17 LVS shorts
 12  12_clock_tree.rst          global route     -0.65 ps  n/a       0.0 ps  0        n/a   260,768 cells; flow's view
 12  12_clock_tree.rst          detailed route   -36.1 ps  -1.69 ns  -12.3   0        0     53.61%, 273,328 instances;
