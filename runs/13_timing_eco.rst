@@ -107,9 +107,19 @@ the first whole sign-off of run 12:
          fail slew/func/TT: 109.96 ps (at most 60), lane_enable[2]$_DFF_P_/CLK; 1 of 41876 pins over
    PASS  constrained  19 of 19 items passed, 8368 s
    PASS  sdc          21 of 21 items passed, 8369 s
+   FAIL  routing      6 of 7 items passed, 10285 s
+         fail pending/*: nothing fails under the pending row ncs:routing:*: remove the row
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: ... die_area_um2=1.0078e+05 core_area_um2=98018 cell_area_um2=36922 wire_length_um=2.0095e+06 power_mw=217.51 period_ns=1 setup_slack_ns=-0.036122 hold_slack_ns=-0.012253 ...
+   SIGNOFF FAIL ncs (not signed off): 19 passed; failed: rtl, routing, ir, lvs, electrical; open: size, slack, clocks, goals; ...
 
-The three rows that failed only because a pending row had nothing left
-to cover (LVS shorts, VDD drop, slew) are taken out of ``signoff/pending``.
+The run took 2 h 50 min at ten jobs, most of it in the routing check.
+
+The four rows that failed only because a pending row had nothing left to
+cover (routing, LVS shorts, VDD drop, slew) are taken out of
+``signoff/pending``, so the checks that remain open on run 12 are the
+register comparison, setup and hold, port skew and one clock pin's slew,
+the cell count and the short-block rate.
 Against run 11:
 
 =================== ===================================== =====================================
@@ -117,6 +127,7 @@ check               run 11                                run 12
 =================== ===================================== =====================================
 structure           29 unread inputs, 2 constant outputs  pass, with the inputs and outputs
                                                           listed and their reasons
+routing             234 violations, 22 shorts             pass
 lvs                 17 shorts                             pass
 electrical          137 pins over 320 ps at SS            pass
 ir, VDD             3.11% (21.8 mV)                       2.61% (18.3 mV); VSS 2.36%
@@ -180,12 +191,19 @@ the machine. Run 11's final netlist has the same 41,876 register names
 and had paired them. The cause is not known.
 
 The same check on the floorplan of a new synthesis with
-``flow/synth_canonicalize.tcl`` passed:
+``flow/synth_canonicalize.tcl`` passed, and on the placed database of the
+new build (variant ``run13``) it failed only on the pending row that no
+longer had anything to cover:
 
 .. code-block:: text
 
    PASS  rtl          7 of 7 items passed, 829 s
          note: not a full proof: 266 of 130168 compare points rest on 20000 random cycles
+   FAIL  rtl          7 of 8 items passed, 1155 s
+         fail pending/registers: nothing fails under the pending row ncs:rtl:registers: remove the row
+
+So the register comparison should pass once a routed build with the new
+synthesis exists. The rows stay until then.
 
 Own checks
 ----------

@@ -32,7 +32,7 @@ run record                     stage reached    WNS       TNS       hold    over
 12  12_clock_tree.rst          global route     -0.65 ps  n/a       0.0 ps  0        n/a   260,768 cells; flow's view
 12  12_clock_tree.rst          detailed route   -36.1 ps  -1.69 ns  -12.3   0        0     53.61%, 273,328 instances;
                                                                     ps (FF)                flow's extraction, own STA
-12  13_timing_eco.rst          sign-off         -36.1 ps  -1.68 ns  -12.3   0        n/a   53.61%; no LVS short;
+12  13_timing_eco.rst          sign-off         -36.1 ps  -1.68 ns  -12.3   0        0     53.61%; no LVS short;
                                                                     ps (FF)                VDD drop 2.61%
 13  13_timing_eco.rst          ECO, detailed    +5.8 ps   0         +5.0 ps n/a      n/a   ECO's own timer; route
                                route                                (FF)                   stopped by DRT-1231

@@ -13,8 +13,8 @@ macros.
 The design is **not signed off**. The RTL is frozen (see below). The whole
 `signoff` run was last made on run 12's routed database
 ([runs/13_timing_eco.rst](runs/13_timing_eco.rst)), in both modes at every
-corner. LVS, DRC, IR drop, electrical rules and the gate-level bench
-pass there. Setup and hold at the core clock, port skew and one
+corner, and gave `SIGNOFF FAIL` with 19 checks passed. Routing, LVS, DRC,
+IR drop, electrical rules and the gate-level bench pass there. Setup and hold at the core clock, port skew and one
 clock pin's slew remain open, as does the comparison of the final netlist
 with the RTL, whose fix in synthesis is proved on a new synthesis but not
 yet on a routed build. The timing ECO (`make eco`) repaired setup and hold
@@ -39,11 +39,11 @@ commit 4de4d02, and both were judged by `signoff` 1.6d.
 | SLVT share | at most 35% of cells | 18.34% on the final database | 12 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 476.3 to 727.0 ps of slack at SS (estimate, typical macro views) | 12 |
 | bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 12 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 11 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 12 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 12 |
-| final netlist against the RTL | every register's next state | run 12: 311 registers differ, all from one register that synthesis recodes, and 9,902 more are left unmatched (see Open items); a new synthesis with the fix passes at the floorplan (7 of 7): **open** | 12 |
+| final netlist against the RTL | every register's next state | run 12: 311 registers differ, all from one register that synthesis recodes, and 9,902 more are left unmatched (see Open items); a new synthesis with the fix passes on its floorplan and placed databases: **open** | 12 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
-| detailed route | no violation | no router violation after eight iterations; sign-off's routing check had not reported when this table was written: **open** | 12 |
+| detailed route | no violation | no router violation after eight iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 12 |
 | DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 12 |
 | LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 12 |
 | scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 12 |
@@ -165,7 +165,7 @@ figure. Beside it:
   of the encoder with its synthesized module, registers free, showed the
   two equal in every state that the RTL can reach.
   `flow/synth_canonicalize.tcl` keeps the binary code, and `rtl` passes
-  (7 of 7) on the floorplan of a new synthesis with it. The 9,902
+  on the floorplan and on the placed database of a new synthesis with it. The 9,902
   unmatched registers lie behind 105 RTL registers that the comparison
   could not pair with registers that synthesis had merged (the packer's
   read addresses, the lanes' `window_busy`), which reach 46 macro inputs.
