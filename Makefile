@@ -32,7 +32,8 @@ STAGE_INPUTS = \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/clock_tree.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
-	$(LOGS)/6_report.log:flow/final_rc.tcl
+	$(LOGS)/6_report.log:flow/final_rc.tcl \
+	$(ECO_RESULTS)/6_final.odb:flow/eco.tcl,flow/clock_tree.tcl,flow/slvt_limit.tcl,flow/flow.sdc,constraints/func.sdc
 
 .PHONY: synth floorplan place place_gp cts grt route finish eco views floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
@@ -51,17 +52,24 @@ grt: stale
 # Timing ECO on the routed base database, written as the variant eco, whose
 # 6_final is the database that sign-off reads. Both corners read the base's
 # extraction, since ASAP7 has one set of rules. NCS_ECO_STOP=grt ends it
-# after the incremental global route.
+# after the incremental global route. The ECO is run again only when the
+# base's final database is newer or the ECO's own inputs changed.
 ECO_RESULTS    = $(WORK_HOME)/results/asap7/ncs/eco
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
-eco:
+eco: stale
+ifeq ($(NCS_ECO_STOP),)
+	$(MAKE) $(ECO_RESULTS)/6_final.odb
+else
 	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) NCS_ECO_STOP=$(NCS_ECO_STOP) \
 		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-ifeq ($(NCS_ECO_STOP),)
+endif
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
+	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+		$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-endif
 
 # hand-off views of the ECO's final database, or of VIEWS_VARIANT's, in
 # build/views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
@@ -129,11 +137,12 @@ own_checks:
 	NCS_RESULTS=$(if $(filter-out 3_place,$(STAGE)),$(RESULTS),$(ECO_RESULTS)) \
 		bash scripts/own_checks.sh $(if $(filter-out 3_place,$(STAGE)),$(STAGE),6_final)
 
-# the whole sign-off: the level from a clean build to GDS and its timing
-# ECO, the signoff command in both modes at all corners, and the project's
-# own checks
+# the whole sign-off: the level to GDS and its timing ECO, the signoff
+# command in both modes at all corners, and the project's own checks. A
+# stage that is already built from the same inputs is kept, so a clean
+# checkout runs every stage (about 11 hours on 15 cores) and a stopped run
+# goes on from its last finished stage.
 signoff:
-	$(MAKE) clean
 	$(MAKE) grt
 	$(MAKE) route
 	$(MAKE) finish

@@ -44,6 +44,7 @@ log_cmd remove_fillers
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # extracted parasitics
@@ -103,6 +104,7 @@ if {[llength $late] / 2 > 24} {
 }
 set ahead [dict create]
 set taken [dict create]
+set pins_moved [dict create]
 foreach {inst offset} $late {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -139,6 +141,7 @@ foreach {inst offset} $late {
         continue
     }
     dict incr taken [$chosen getName]
+    dict set pins_moved [$inst getName] 1
     $clock_pin disconnect
     $clock_pin connect [[$chosen findITerm Y] getNet]
     incr moved
@@ -147,6 +150,134 @@ foreach {inst offset} $late {
 }
 puts "eco: $moved late port registers moved on the clock tree"
 
+# late leaf buffers
+# A port register that no nearby buffer can serve sits under a leaf buffer
+# in the east, where the ungated tree has no buffer of its own. Its input
+# wire runs up to 120 um from a repeater in the west, and its registers come
+# 50 to 110 ps after the mean. The leaf's input is hung on the nearest tree
+# buffer that leads it by that excess, or else on a new repeater halfway to
+# a tree buffer that leads it by the excess and about 45 ps more for the
+# repeater and its two wires. The shift stops where a port register below
+# the leaf would come 30 ps early.
+set leaves [dict create]
+foreach {inst offset} $late {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [dict exists $pins_moved [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaf_moves 0
+set repeaters 0
+set leaf_taken [dict create]
+dict for {leaf_name leaf} $leaves {
+    set latest -1.0
+    set earliest 1.0
+    set drives_buffer 0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            set drives_buffer 1
+        }
+        if {[dict exists $port_cells [$load getName]]} {
+            set offset [expr {[ncs_pin_arrival $load CLK] - $mean}]
+            set latest [expr {max($latest, $offset)}]
+            set earliest [expr {min($earliest, $offset)}]
+        }
+    }
+    # a repeater above other buffers gets earlier once its late leaves leave it
+    if {$drives_buffer} {
+        puts [format "eco: %s, port registers up to %.1f ps, drives other buffers, kept" $leaf_name [expr {$latest * 1e12}]]
+        continue
+    }
+    set excess [expr {min($latest - 10e-12, $earliest + 30e-12)}]
+    set input_arrival [ncs_pin_arrival $leaf A]
+    set wanted [expr {$input_arrival - $excess}]
+    set buffers [ncs_tree_buffers [ncs_tree_root [$leaf findITerm A]]]
+    lassign [$leaf getLocation] x y
+
+    set chosen ""
+    set best [expr {60 * $dbu}]
+    foreach buffer $buffers {
+        if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 2)} {
+            continue
+        }
+        # a repeater added in this loop has no arrival yet
+        if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
+            continue
+        }
+        if {$arrival > $wanted || $arrival < $wanted - 25e-12} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$distance <= $best} {
+            set best $distance
+            set chosen $buffer
+        }
+    }
+    set repeater ""
+    if {$chosen eq ""} {
+        set best [expr {250 * $dbu}]
+        foreach buffer $buffers {
+            if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 2)} {
+                continue
+            }
+            if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
+                continue
+            }
+            if {$arrival > $wanted - 35e-12 || $arrival < $wanted - 60e-12} {
+                continue
+            }
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$distance <= $best} {
+                set best $distance
+                set chosen $buffer
+            }
+        }
+        if {$chosen ne ""} {
+            lassign [$chosen getLocation] buffer_x buffer_y
+            set repeater [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] port_clock_repeater_$repeaters]
+            $repeater setLocation [expr {($x + $buffer_x) / 2}] [expr {($y + $buffer_y) / 2}]
+            $repeater setPlacementStatus PLACED
+            set repeater_net [odb::dbNet_create $block port_clock_net_$repeaters]
+            $repeater_net setSigType CLOCK
+            [$repeater findITerm A] connect [[$chosen findITerm Y] getNet]
+            [$repeater findITerm Y] connect $repeater_net
+            incr repeaters
+        }
+    }
+    if {$chosen eq ""} {
+        puts [format "eco: %s, port registers %.1f to %.1f ps, no tree buffer within reach" \
+            $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+        continue
+    }
+    dict incr leaf_taken [$chosen getName]
+    set leaf_input [$leaf findITerm A]
+    $leaf_input disconnect
+    if {$repeater ne ""} {
+        $leaf_input connect $repeater_net
+    } else {
+        $leaf_input connect [[$chosen findITerm Y] getNet]
+    }
+    incr leaf_moves
+    puts [format "eco: %s, port registers %.1f to %.1f ps, input %.1f ps, now on %s at %.1f ps, %.1f um away%s" \
+        $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {($input_arrival - $mean) * 1e12}] \
+        [$chosen getName] [expr {([ncs_pin_arrival $chosen Y] - $mean) * 1e12}] [expr {$best / double($dbu)}] \
+        [expr {$repeater ne "" ? " through a new repeater" : ""}]]
+}
+puts "eco: $leaf_moves leaf buffers moved on the clock tree, $repeaters repeaters added"
+incr moved $leaf_moves
+
 # A clock pin moved under the SPEF leaves the estimator inconsistent
 # (EST-0104 in repair), so the parasitics are read again.
 if {$moved > 0} {
@@ -154,6 +285,21 @@ if {$moved > 0} {
     log_cmd read_spef -corner slow $::env(NCS_ECO_SPEF_SLOW)
     log_cmd read_spef -corner fast $::env(NCS_ECO_SPEF_FAST)
     report_eco_timing moved
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set over 0
+    set latest 0.0
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set offset [expr {[dict get $corners slow] - $mean}]
+        if {[dict exists $port_cells [$inst getName]]} {
+            set latest [expr {max($latest, abs($offset))}]
+            if {abs($offset) > 40e-12} {
+                incr over
+            }
+        }
+    }
+    puts [format "eco: port registers after the moves, %d more than 40 ps from the mean, worst %.1f ps" $over [expr {$latest * 1e12}]]
 }
 
 # repair
@@ -182,7 +328,6 @@ foreach name [lsort -unique $names] {
     set pin [get_pins $name]
     dict lappend failing [get_full_name [get_nets -of_objects $pin]] $pin
 }
-set dbu [$block getDbUnitsPerMicron]
 dict for {net pins} $failing {
     set x 0
     set y 0
@@ -200,9 +345,10 @@ puts "eco: [dict size $failing] nets still over the slew limit after repair_desi
 # setup and hold
 # Buffer removal is left out. It merges two nets, and the incremental
 # global route stops on the merge (GRT-0703), since the routes that it read
-# from the database do not end on the removed buffer's pins.
-log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-log_cmd repair_timing -hold -hold_margin 5
+# from the database do not end on the removed buffer's pins. The margins
+# also cover the new detailed route of every net.
+log_cmd repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+log_cmd repair_timing -hold -hold_margin 8
 source [file join [file dirname [info script]] slvt_limit.tcl]
 report_eco_timing after
 report_check_types -max_slew -max_capacitance -violators -max_count 20
@@ -253,16 +399,7 @@ foreach net [$block getNets] {
     }
 }
 
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts [format "eco: %d cells added, %d resized; %d nets changed, %d of them had wires" \
-    $added $resized [dict size $touched] $rewired]
+puts [format "eco: %d cells added, %d resized; %d nets changed" $added $resized [dict size $touched]]
 
 # global route of the changed nets
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -274,10 +411,21 @@ if {[env_var_equals NCS_ECO_STOP grt]} {
 }
 
 # detailed route
-# An untouched net beside a new cell can lose its pin access and stop the
-# router with DRT-1231. The error names only its number, so the pins are
-# read from the router's log, their nets' wires are destroyed as well, and
-# the route is run again.
+# On the routed database the incremental route stopped twice with DRT-1231,
+# about 25 minutes in, on scan-enable pins of flops that the ECO had not
+# touched, and each retry met another such pin. Every signal wire is
+# therefore taken out and the whole block is routed again on its guides,
+# the changed nets on their new ones. The retry on a named pin stays as a
+# fallback.
+set rewired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: wires of $rewired nets taken out"
+
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/6_eco_route.log
