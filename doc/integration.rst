@@ -36,10 +36,10 @@ those arcs by 10%. ASAP7 has one set of extraction rules, so the one SPEF
 serves both corners.
 
 The models count from the block's ``clk`` pin, so they carry the block's
-clock insertion delay, about 585 ps at SS on run 12's tree. In the views of its
-routed database, ``m_axis_tvalid`` has a clock-to-output of 710 to 942 ps
-at SS (1.4 to 92 fF) and 406 ps at FF, and ``s_axis_tvalid`` a setup time
-of -117 ps and a hold time of 404 ps at SS. The top's tree must therefore
+clock insertion delay, about 585 ps at SS on run 12's tree. In the views of
+run 14's routed database, ``m_axis_tvalid`` has a clock-to-output of 710 to
+942 ps at SS (1.4 to 92 fF) and 406 ps at FF, and ``s_axis_tvalid`` a
+setup time of -111 to -124 ps and a hold time of 420 ps at SS. The top's tree must therefore
 reach the block's ``clk`` pin early by about the insertion delay, or its
 own flops at the streams' far ends must be clocked late by as much.
 

@@ -521,7 +521,9 @@ root brings its mean arrival at SS within about 15 ps of the mean of
 with chains of delay buffers above their gates. Where port registers come
 more than 30 ps after the mean, buffers are taken out of the lowest such
 chain above them, as long as no port register below it comes more than
-30 ps early.
+30 ps early. On the routed database, the timing ECO hangs a leaf buffer
+whose port registers are still more than 40 ps late on a new repeater,
+halfway to a tree buffer that leads it by that much.
 
 Scan replaces plain flops by ``SDFH`` flops and stitches 16 chains by
 location, one clock domain to a chain, ``axil_clk`` on its own chain. The

@@ -36,15 +36,18 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     ps (FF)                VDD drop 2.61%
 13  13_timing_eco.rst          ECO, detailed    +5.8 ps   0         +5.0 ps n/a      n/a   ECO's own timer; route
                                route                                (FF)                   stopped by DRT-1231
+14  14_eco_reroute.rst         ECO, detailed    +10.1 ps  0         +8.0 ps 0        0     ECO's own timer; 586 cells
+                               route                                (FF)                   added, every net routed again
+14  14_eco_reroute.rst         sign-off         -49.6 ps  -0.435 ns -40.3   0        n/a   53.65%; hold misses below
+                                                                    ps (FF)                moved clock nets
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run 12,
-instances coloured by module, and ``layout.png`` its routed database
-before the timing ECO. The detailed-route row of run 12 is the ECO
+instances coloured by module, and ``layout.png`` the routed database of
+run 14, its timing ECO. The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
-sign-off's, and so is run 13's, which never reached a routed database. The
-DRC column of run 12's sign-off row counts the violations of sign-off's
-routing check.
+sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of
+the sign-off rows counts the violations of sign-off's routing check.

@@ -8,50 +8,51 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![routed database of run 12 before its timing ECO, signal wires on M2 to M7](runs/layout.png)
+![routed database of run 14, the timing ECO of run 12, signal wires on M2 to M7](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The whole
-`signoff` run was last made on run 12's routed database
-([runs/13_timing_eco.rst](runs/13_timing_eco.rst)), in both modes at every
-corner, and gave `SIGNOFF FAIL` with 19 checks passed. Routing, LVS, DRC,
-IR drop, electrical rules and the gate-level bench pass there. Setup and hold at the core clock, port skew and one
-clock pin's slew remain open, as does the comparison of the final netlist
-with the RTL, whose fix in synthesis is proved on a new synthesis but not
-yet on a routed build. The timing ECO (`make eco`) repaired setup and hold
-on its own timer, but its incremental detailed route stopped on a router
-error (DRT-1231) in both attempts, so no ECO database exists. Every known
-miss stands in `signoff/pending` with its figure.
+`signoff` run was last made on the database of run 14, the timing ECO of
+run 12 ([runs/14_eco_reroute.rst](runs/14_eco_reroute.rst)), in both modes
+at every corner. It gave `SIGNOFF FAIL`: routing, LVS, DRC, IR drop,
+electrical rules and the gate-level bench pass, while setup and hold at the
+core clock, port skew, clock slew, the comparison of the final netlist with
+the RTL, the cell count and the short-block rate remain open. The ECO
+routed every net again and took setup from 176 failing endpoints to 32, but
+its moves on the clock tree made a branch late that its timer did not see,
+which left new hold, port-skew and clock-slew misses. Every known miss
+stands in `signoff/pending` with its figure.
 
 ## Targets
 
 Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
 run 11 was built with the flow of commit 975debe, run 12 with the flow of
-commit 4de4d02, and both were judged by `signoff` 1.6d.
+commit 4de4d02, and run 14 is the ECO of commit 33b8846 on run 12's
+database. All were judged by `signoff` 1.6d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | sign-off, extracted, run 12: setup -36.1 ps at SS, 176 endpoints, TNS -1.68 ns; hold -1.7 ps at SS, -6.2 ps at TT, -12.3 ps at FF (179 endpoints); output setup -11.7 ps to `scan_out[11]`: **open** | 12 |
+| core clock | 1.0 GHz at SS | sign-off, extracted, run 14: setup -49.6 ps at SS, 32 endpoints, TNS -0.435 ns; hold -20.4 ps at SS, -29.1 ps at TT, -40.3 ps at FF (25 endpoints); run 12 before the ECO: setup -36.1 ps, 176 endpoints, hold -12.3 ps at FF: **open** | 14 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
-| size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,723 instances routed: **open** | 11 |
+| size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,914 instances routed: **open** | 14 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
-| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 51.6% placed, 53.61% on the final database | 12 |
-| SLVT share | at most 35% of cells | 18.34% on the final database | 12 |
-| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 476.3 to 727.0 ps of slack at SS (estimate, typical macro views) | 12 |
-| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 12 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 12 |
-| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 12 |
-| final netlist against the RTL | every register's next state | run 12: 311 registers differ, all from one register that synthesis recodes, and 9,902 more are left unmatched (see Open items); a new synthesis with the fix passes on its floorplan and placed databases: **open** | 12 |
+| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 51.6% placed, 53.65% on the final database | 14 |
+| SLVT share | at most 35% of cells | 18.33% on the final database | 14 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 482.0 to 727.9 ps of slack at SS (estimate, typical macro views) | 14 |
+| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 14 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 14 |
+| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 14 |
+| final netlist against the RTL | every register's next state | run 14: 11,281 registers differ or are unmatched (run 12: 10,213), from one register that synthesis recodes and from registers that it merged (see Open items); a new synthesis with the fix passes on its floorplan and placed databases: **open** | 14 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
-| detailed route | no violation | no router violation after eight iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 12 |
-| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 12 |
-| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 12 |
-| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 12 |
-| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 12 |
-| idle power | at most 15% of full load (standard cells) | 7.13%: 7.962 mW idle against 111.664 mW on the workload (TT, final netlist with the flow's SPEF) | 12 |
-| static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 12 |
-| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 109.5 ps from their mean at SS, 12 of 1,263 over (run 11: 164.5 ps, about 500); one clock pin at 110.0 ps slew at TT: **open** | 12 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 12's routed database, Liberty at SS and FF | 12 |
+| detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check still running when this was written | 14 |
+| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 14 |
+| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 14 |
+| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 14 |
+| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 14 |
+| idle power | at most 15% of full load (standard cells) | 7.18%: 8.028 mW idle against 111.793 mW on the workload (TT, final netlist with the flow's SPEF) | 14 |
+| static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 14 |
+| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 111.2 ps from their mean at SS, 23 of 1,263 over (run 12: 109.5 ps, 12 over); three clock pins over the slew limit, the worst 191.6 ps at TT: **open** | 14 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 14's database, Liberty at SS and FF | 14 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
@@ -105,6 +106,10 @@ hand-off views, the `signoff` command in both modes at every corner (with
 
     make signoff
 
+It keeps every stage that is already built from the same inputs, so a
+clean checkout runs all of them (about 12 hours on this machine's 15 cores)
+and a stopped run goes on from its last finished stage.
+
 `build/` holds every result and may be a link to a cache folder. Vectors
 for the bench come from `python3 model/gen_vectors.py` (committed, and
 checked for staleness by the model's tests).
@@ -137,29 +142,36 @@ figure. Beside it:
   runs with compressed swap in memory in front of a swap file, neither of
   which is part of the repository. With twelve iterations allowed, the
   route of run 12 reached no violation in its eighth, in 2 h 29 min.
-- Setup and hold misses with extracted parasitics (run 12: -36.1 ps at
-  SS, -12.3 ps at FF) go to the timing ECO, `make eco` (`flow/eco.tcl`),
-  which `make signoff` runs after `make finish` and whose database
-  sign-off reads. On run 12's database the ECO's own timer, with the
-  flow's extraction on every net that it leaves alone, read setup +5.8 ps
-  at SS and hold +5.0 ps at FF after repair. Its incremental detailed
-  route then stopped in both attempts with DRT-1231 (a pin without an
-  access point) on the scan-enable pin of a flop that the ECO had not
-  touched, about 25 minutes into the router's first iteration
-  (runs/13_timing_eco.rst). No ECO database exists, so sign-off read the
-  base database.
-- Port skew: twelve port registers are more than 50 ps after the mean at
-  SS, the worst `output_kind[1]` at 109.5 ps. They are top-level enable
-  registers and ingest registers in the east half whose leaf buffers hang
-  on branches of the ungated tree that start in the west. On the tree's
-  estimate, their clock takes about 140 ps from a level-5 buffer at
-  x = 88 um, through a repeater and a leaf buffer, to registers at
-  x = 230 to 290 um, where the mean register takes about 50 ps. The
-  same leaf net gives the one clock pin over the slew limit
-  (`lane_enable[2]`, 110.0 ps at TT). No fix has been made yet.
+- Setup and hold misses with extracted parasitics go to the timing ECO,
+  `make eco` (`flow/eco.tcl`), which `make signoff` runs after
+  `make finish` and whose database sign-off reads. Its incremental route
+  stopped twice on run 12's database with DRT-1231, a pin without an access
+  point, on flops that it had not touched (runs/13_timing_eco.rst), so the
+  ECO now takes out every signal wire and routes the whole block again on
+  its guides, which took 2 h 2 min and ended clean. Its own timer read
+  setup +10.1 ps at SS and hold +8.0 ps at FF after repair; sign-off read
+  setup -49.6 ps (32 endpoints, a lane's high-fanout read-address buffers)
+  and hold -40.3 ps at FF (25 endpoints), all of the hold misses below one
+  tree buffer whose load the ECO had changed (runs/14_eco_reroute.rst).
+- The ECO times a clock net whose pins it changes on that net's old SPEF
+  entry, which lacks the new pin, so a moved register or leaf buffer counts
+  no wire. It moved two port registers onto `clkbuf_5_28__f_clk_regs`,
+  108 and 116 um away, and that buffer's branch came later at sign-off:
+  hold misses there, port skew up to 111.2 ps (23 of 1,263 over, run 12:
+  109.5 ps and 12) and a clock-pin slew of 191.6 ps at TT on one of the
+  moved registers. The four leaf buffers that it hung on new repeaters
+  came right: their port registers, up to 109.5 ps late before, lie
+  within -2.9 and +6.0 ps of the mean on the final extraction. A second
+  round would leave far register moves out, or leave the moved nets out
+  of the SPEF that it reads. The underlying cause is the tree: the east
+  half's ungated port registers hang on leaf buffers whose input wire runs
+  up to 120 um from one repeater in the west. A repeater step at the tree
+  stage, tried on the new build, moved the worst register by only 4 ps and
+  was not kept; these registers need a branch of their own before the
+  tree is built.
 - The final netlist of run 12 differs from the RTL in the next state of
   311 registers, and the comparison leaves 9,902 more unmatched (`rtl` in
-  `signoff/pending`). The 311 come from `choice_kind` of the LENGTH
+  `signoff/pending`; 11,281 in all on run 14). The 311 come from `choice_kind` of the LENGTH
   encoders, which synthesis takes for a state machine and recodes
   one-hot, while the comparison pairs registers by name. A SAT comparison
   of the encoder with its synthesized module, registers free, showed the
@@ -176,12 +188,13 @@ figure. Beside it:
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
-- `make signoff` has not run from start to end as one command. Its build
-  steps, the ECO and the sign-off together take longer than one working
-  session on this machine (route 2 h 29 min, sign-off about 3 h 20 min),
-  so they were run as separate steps.
+- `make signoff` has not run from start to end as one command. Its
+  stages together take about 12 hours (route 2 h 29 min, ECO 2 h 40 min,
+  sign-off about 3 h), longer than one working session on this machine, so
+  they were run as separate steps, and the target now goes on from the
+  stages already built.
 - Run 12's database is older than the committed flow, whose synthesis
   keeps the binary `choice_kind`. A new build from the committed flow
-  (`make grt VARIANT=run13`) was started and is not yet routed.
+  (variant `run13`) is placed and not yet routed.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
