@@ -82,9 +82,10 @@ log_cmd global_route -start_incremental
 # No repair moves a clock pin. A port register whose clock comes more than
 # 40 ps after the mean at SS is hung on the nearest buffer output of its own
 # tree that is 10 to 35 ps ahead of the mean, and both nets are routed again.
-# The buffer must lie within 30 um, or 120 um for a register more than
-# 60 ps late, and take at most three moved pins: a first trial without
-# these bounds put 20 pins on one net, up to 148 um away.
+# The buffer must lie within 30 um and take at most three moved pins. The
+# timer sees no wire on a moved pin, since its net keeps the old SPEF
+# entry: two moves over 108 and 116 um (run 14) made the buffer's whole
+# branch up to 60 ps late at sign-off.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set port_cells [ncs_port_registers]
 lassign [::clock_arrival::measure clk] name pins means
@@ -123,8 +124,7 @@ foreach {inst offset} $late {
     }
     lassign [$inst getLocation] x y
     set chosen ""
-    set reach [expr {$offset > 60e-12 ? 120 : 30}]
-    set best [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set best [expr {30 * [$block getDbUnitsPerMicron]}]
     foreach {buffer lead} [dict get $ahead [$root getName]] {
         if {[dict exists $taken [$buffer getName]] && [dict get $taken [$buffer getName]] >= 3} {
             continue

@@ -83,6 +83,44 @@ new route of every net:
    eco: after fast setup WNS 161.3 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
    eco: after failing endpoints 0 setup, 0 hold; worst slew slack 2.4 ps; violations 0 slew, 0 cap
 
+Sign-off
+--------
+
+``signoff run signoff/ncs.toml -j 12 --record`` on the ECO database took
+2 h 26 min:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1344 s
+   PASS  lvs          7 of 7 items passed, 2006 s
+   OPEN  rtl          4 of 6 items passed, 2364 s
+   PASS  electrical   13 of 13 items passed, 3608 s
+   OPEN  slack        29 of 36 items passed, 3619 s
+   OPEN  clocks       11 of 16 items passed, 6540 s
+   PASS  ir           2 of 2 items passed, 6930 s
+   PASS  routing      6 of 6 items passed, 8779 s
+   SIGNOFF OPEN ncs (not signed off): 23 passed; open: size, rtl, slack, clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss is under a pending row, and no row was left with nothing to
+cover. The register comparison gave 11,281 registers that differ or are
+unmatched, against 10,213 on run 12, with 112 RTL registers unpaired
+against 105. IR drop is unchanged (VDD 2.61%, VSS 2.36%). The own checks
+on the ECO database passed all seven:
+
+.. code-block:: text
+
+   FIGURE utilization_pct 53.65 (52.0 to 54.0), core 1.400:1 (1.386 to 1.414), 370.4 x 264.6 um, 273914 instances: pass
+   FIGURE slvt_share_pct 18.33 (at most 35.0), 47895 of 261354 cells: pass
+   floorplan rules: all passed
+   FIGURE scan_chains_failing 0 (6_final, 16 chains of 2787 2788 2787 2787 2787 2788 2787 2787 2788 67 2787 2787 2788 2787 2787 2787 flops, build 190 s, shift 1 s): pass
+   FIGURE x_after_reset_unknown 0 (6_final, resets core control both, compile 19 s, run 19 s): pass
+   FIGURE idle_power_pct 7.18 (at most 15.0), idle 8.028 mW, full load 111.793 mW of standard cells, TT, SPEF, pins annotated 99.9% and 99.9%: pass
+   FIGURE read_latency_cycles 1
+
+``make views`` wrote the hand-off views of the ECO database, and
+``make rebank_slack`` gave read-path slack of 482.0 to 727.9 ps at SS
+(estimate, typical macro views).
+
 Sign-off timing
 ---------------
 
@@ -198,5 +236,6 @@ tree is built, not repairs after it.
 Not run
 -------
 
-A second ECO round on this database, and the new build beyond its placed
+The ECO as committed after this run, whose register moves reach 30 um at
+most, and so any sign-off figure of it. The new build beyond its placed
 database (its tree stage was run again only for the trial above).

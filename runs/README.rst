@@ -38,7 +38,7 @@ run record                     stage reached    WNS       TNS       hold    over
                                route                                (FF)                   stopped by DRT-1231
 14  14_eco_reroute.rst         ECO, detailed    +10.1 ps  0         +8.0 ps 0        0     ECO's own timer; 586 cells
                                route                                (FF)                   added, every net routed again
-14  14_eco_reroute.rst         sign-off         -49.6 ps  -0.435 ns -40.3   0        n/a   53.65%; hold misses below
+14  14_eco_reroute.rst         sign-off         -49.6 ps  -0.435 ns -40.3   0        0     53.65%; hold misses below
                                                                     ps (FF)                moved clock nets
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 

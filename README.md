@@ -13,7 +13,8 @@ macros.
 The design is **not signed off**. The RTL is frozen (see below). The whole
 `signoff` run was last made on the database of run 14, the timing ECO of
 run 12 ([runs/14_eco_reroute.rst](runs/14_eco_reroute.rst)), in both modes
-at every corner. It gave `SIGNOFF FAIL`: routing, LVS, DRC, IR drop,
+at every corner. It gave `SIGNOFF OPEN` with 23 checks passed, so every
+miss that it found stands in `signoff/pending`: routing, LVS, DRC, IR drop,
 electrical rules and the gate-level bench pass, while setup and hold at the
 core clock, port skew, clock slew, the comparison of the final netlist with
 the RTL, the cell count and the short-block rate remain open. The ECO
@@ -27,7 +28,8 @@ stands in `signoff/pending` with its figure.
 Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
 run 11 was built with the flow of commit 975debe, run 12 with the flow of
 commit 4de4d02, and run 14 is the ECO of commit 33b8846 on run 12's
-database. All were judged by `signoff` 1.6d.
+database. All were judged by `signoff` 1.6d. The committed ECO bounds its
+register moves to 30 um since run 14 and has not been run in that form.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ database. All were judged by `signoff` 1.6d.
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 14 |
 | final netlist against the RTL | every register's next state | run 14: 11,281 registers differ or are unmatched (run 12: 10,213), from one register that synthesis recodes and from registers that it merged (see Open items); a new synthesis with the fix passes on its floorplan and placed databases: **open** | 14 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
-| detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check still running when this was written | 14 |
+| detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 14 |
 | DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 14 |
 | LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 14 |
 | scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 14 |
@@ -161,9 +163,9 @@ figure. Beside it:
   109.5 ps and 12) and a clock-pin slew of 191.6 ps at TT on one of the
   moved registers. The four leaf buffers that it hung on new repeaters
   came right: their port registers, up to 109.5 ps late before, lie
-  within -2.9 and +6.0 ps of the mean on the final extraction. A second
-  round would leave far register moves out, or leave the moved nets out
-  of the SPEF that it reads. The underlying cause is the tree: the east
+  within -2.9 and +6.0 ps of the mean on the final extraction. The
+  committed ECO therefore bounds its register moves to 30 um, and has not
+  been run in that form. The underlying cause is the tree: the east
   half's ungated port registers hang on leaf buffers whose input wire runs
   up to 120 um from one repeater in the west. A repeater step at the tree
   stage, tried on the new build, moved the worst register by only 4 ps and
