@@ -99,14 +99,15 @@ dict for {pin corners} $pins {
     }
 }
 set moved 0
+set movable $late
 if {[llength $late] / 2 > 24} {
-    puts "eco: [expr {[llength $late] / 2}] port registers late, more than the ECO moves"
-    set late {}
+    puts "eco: [expr {[llength $late] / 2}] port registers late, more than the ECO moves one by one"
+    set movable {}
 }
 set ahead [dict create]
 set taken [dict create]
 set pins_moved [dict create]
-foreach {inst offset} $late {
+foreach {inst offset} $movable {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         continue
