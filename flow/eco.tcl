@@ -158,8 +158,10 @@ puts "eco: $moved late port registers moved on the clock tree"
 # 50 to 110 ps after the mean. The leaf's input is hung on the nearest tree
 # buffer that leads it by that excess, or else on a new repeater halfway to
 # a tree buffer that leads it by the excess and about 45 ps more for the
-# repeater and its two wires. The shift stops where a port register below
-# the leaf would come 30 ps early.
+# repeater and its two wires. That window is 40 ps wide, since the tree's
+# levels lie about 35 ps apart and a narrower one found no buffer for two
+# leaves of run 15. The shift stops where a port register below the leaf
+# would come 30 ps early.
 set leaves [dict create]
 foreach {inst offset} $late {
     set clock_net [[$inst findITerm CLK] getNet]
@@ -185,7 +187,8 @@ dict for {leaf_name leaf} $leaves {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[string match BUF* [[$load getMaster] getName]]} {
+        # the tree's dummy loads (clkload*) drive nothing
+        if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
             set drives_buffer 1
         }
         if {[dict exists $port_cells [$load getName]]} {
@@ -235,7 +238,7 @@ dict for {leaf_name leaf} $leaves {
             if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
                 continue
             }
-            if {$arrival > $wanted - 35e-12 || $arrival < $wanted - 60e-12} {
+            if {$arrival > $wanted - 30e-12 || $arrival < $wanted - 70e-12} {
                 continue
             }
             lassign [$buffer getLocation] buffer_x buffer_y
@@ -258,8 +261,8 @@ dict for {leaf_name leaf} $leaves {
         }
     }
     if {$chosen eq ""} {
-        puts [format "eco: %s, port registers %.1f to %.1f ps, no tree buffer within reach" \
-            $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}]]
+        puts [format "eco: %s, port registers %.1f to %.1f ps, input %.1f ps, no tree buffer within reach" \
+            $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {($input_arrival - $mean) * 1e12}]]
         continue
     }
     dict incr leaf_taken [$chosen getName]
