@@ -40,6 +40,9 @@ run record                     stage reached    WNS       TNS       hold    over
                                route                                (FF)                   added, every net routed again
 14  14_eco_reroute.rst         sign-off         -49.6 ps  -0.435 ns -40.3   0        0     53.65%; hold misses below
                                                                     ps (FF)                moved clock nets
+15  15_new_build.rst           detailed route   -26.4 ps  -2.12 ns  -16.2   0        0     new synthesis (binary
+                                                                    ps (FF)                ``choice_kind``); scratch STA
+                                                                                           on the flow's SPEF
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
