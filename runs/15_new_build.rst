@@ -120,3 +120,47 @@ mostly by threshold swaps, and hold to +8.0 ps at FF:
    eco: after failing endpoints 0 setup, 0 hold; worst slew slack 16.1 ps; violations 0 slew, 0 cap
    eco: 583 cells added, 25 resized; 1186 nets changed
    eco: wires of 259901 nets taken out
+
+The detailed route of every net was clean after seven iterations in
+1 h 58 min (peak 43.2 GB), with no DRT-1231 and no antenna violation.
+
+Timing after the ECO
+--------------------
+
+The same scratch session on the ECO's final database with the flow's new
+extraction, one corner a session:
+
+.. code-block:: text
+
+   quick: slow setup WNS -19.9 TNS -220.0, hold WNS 7.3 TNS 0.0, failing 26 setup 0 hold
+   quick: slow port registers 1260, mean 519.1 ps, 52 over 50 ps, latest 57.0 lane_enable[0]
+   quick: fast setup WNS 165.9 TNS 0.0, hold WNS -9.1 TNS -104.1, failing 0 setup 41 hold
+   quick: fast port registers 1260, mean 308.1 ps, 0 over 50 ps, latest 33.4 u_ingest/u_input/spare_data[21]
+
+===================== ========================== ==========================
+figure                run 15, routed             run 15, ECO
+===================== ========================== ==========================
+setup at SS           -26.4 ps, 287 endpoints,   -19.9 ps, 26 endpoints,
+                      -2.12 ns                   -0.220 ns
+hold at SS            -20.6 ps, 5 endpoints      +7.3 ps
+hold at FF            -16.2 ps, 36 endpoints     -9.1 ps, 41 endpoints
+port registers, SS    80.5 ps, 36 over 50 ps     57.0 ps, 52 over 50 ps
+port registers, FF    58.8 ps, 16 over           33.4 ps, none over
+===================== ========================== ==========================
+
+The worst setup path now starts at the core reset synchronizer's second
+stage, whose clock arrives at 621.6 ps, and ends at a lane 2 decoder
+register clocked at 499.8 ps, through the reset's buffers (a 64-load
+buffer alone takes 83.6 ps). The ECO's margin was not reached: its repair
+stopped at +27.0 ps with 44 endpoints inside the margin, and the new route
+then took about 47 ps from this path. Hold at FF lost 17 ps against the
+ECO's timer. The leaf moves took the latest port registers from 80.5 to
+57.0 ps at SS, but a wider group of ungated ingest registers
+(``spare_data``, ``level_active``, ``lane_enable``) now sits between 50
+and 57 ps, so more registers are over the limit than before.
+
+Not run
+-------
+
+``signoff`` on the ECO database, the own checks on it, and the hand-off
+views. ``make signoff`` goes on with them from the ECO's result.

@@ -43,6 +43,8 @@ run record                     stage reached    WNS       TNS       hold    over
 15  15_new_build.rst           detailed route   -26.4 ps  -2.12 ns  -16.2   0        0     new synthesis (binary
                                                                     ps (FF)                ``choice_kind``); scratch STA
                                                                                            on the flow's SPEF
+15  15_new_build.rst           ECO, detailed    -19.9 ps  -0.220 ns -9.1 ps 0        0     583 cells added; scratch
+                               route                                (FF)                   STA on the flow's SPEF
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
@@ -50,7 +52,7 @@ router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timi
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run 12,
 instances coloured by module, and ``layout.png`` the routed database of
-run 14, its timing ECO. The detailed-route row of run 12 is the ECO
+run 15's timing ECO. The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
 sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of
 the sign-off rows counts the violations of sign-off's routing check.

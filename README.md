@@ -8,7 +8,7 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![routed database of run 14, the timing ECO of run 12, signal wires on M2 to M7](runs/layout.png)
+![routed database of run 15 after its timing ECO, signal wires on M2 to M7](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The whole
 `signoff` run was last made on the database of run 14, the timing ECO of
@@ -17,23 +17,30 @@ at every corner. It gave `SIGNOFF OPEN` with 23 checks passed, so every
 miss that it found stands in `signoff/pending`: routing, LVS, DRC, IR drop,
 electrical rules and the gate-level bench pass, while setup and hold at the
 core clock, port skew, clock slew, the comparison of the final netlist with
-the RTL, the cell count and the short-block rate remain open. The ECO
-routed every net again and took setup from 176 failing endpoints to 32, but
-its moves on the clock tree made a branch late that its timer did not see,
-which left new hold, port-skew and clock-slew misses. Every known miss
-stands in `signoff/pending` with its figure.
+the RTL, the cell count and the short-block rate remain open.
+
+Run 15 ([runs/15_new_build.rst](runs/15_new_build.rst)) is a new build from
+the committed flow, routed clean, and its timing ECO, which `make signoff`
+ran and which routed clean as well. On the flow's extraction, in a scratch
+timing session that gave sign-off's own figures on run 14, the ECO took
+setup at SS from -26.4 ps (287 endpoints) to -19.9 ps (26 endpoints) and
+the latest port register from 80.5 to 57.0 ps, while hold at FF went from
+-16.2 to -9.1 ps. `signoff` has not yet run on it. The register comparison
+with the RTL still fails on the routed build, although it passes on the
+placed database of the same build.
 
 ## Targets
 
 Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
 run 11 was built with the flow of commit 975debe, run 12 with the flow of
 commit 4de4d02, and run 14 is the ECO of commit 33b8846 on run 12's
-database. All were judged by `signoff` 1.6d. The committed ECO bounds its
-register moves to 30 um since run 14 and has not been run in that form.
+database. All were judged by `signoff` 1.6d. Run 15 was built with the
+flow of commit 36f71fe and its ECO is that of commit a019ef8; its figures
+below come from the scratch timing session, not from `signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | sign-off, extracted, run 14: setup -49.6 ps at SS, 32 endpoints, TNS -0.435 ns; hold -20.4 ps at SS, -29.1 ps at TT, -40.3 ps at FF (25 endpoints); run 12 before the ECO: setup -36.1 ps, 176 endpoints, hold -12.3 ps at FF: **open** | 14 |
+| core clock | 1.0 GHz at SS | run 15's ECO, flow's extraction, scratch STA: setup -19.9 ps at SS, 26 endpoints, TNS -0.220 ns; hold met at SS (+7.3 ps), -9.1 ps at FF (41 endpoints); sign-off, extracted, run 14: setup -49.6 ps at SS, 32 endpoints, TNS -0.435 ns; hold -20.4 ps at SS, -29.1 ps at TT, -40.3 ps at FF (25 endpoints); run 12 before the ECO: setup -36.1 ps, 176 endpoints, hold -12.3 ps at FF: **open** | 15, 14 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
 | size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,914 instances routed: **open** | 14 |
@@ -44,7 +51,7 @@ register moves to 30 um since run 14 and has not been run in that form.
 | bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 14 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 14 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 14 |
-| final netlist against the RTL | every register's next state | run 14: 11,281 registers differ or are unmatched (run 12: 10,213), from one register that synthesis recodes and from registers that it merged (see Open items); a new synthesis with the fix passes on its floorplan and placed databases: **open** | 14 |
+| final netlist against the RTL | every register's next state | run 15 before its ECO: 9,897 registers differ, 104 RTL registers unpaired, the `choice_kind` differences gone; passes on the same build's placed database, chains stitched or not; run 14: 11,281 registers differ or are unmatched (run 12: 10,213), from one register that synthesis recodes and from registers that it merged (see Open items); **open** | 15, 14 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
 | detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 14 |
 | DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 14 |
@@ -53,7 +60,7 @@ register moves to 30 um since run 14 and has not been run in that form.
 | unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 14 |
 | idle power | at most 15% of full load (standard cells) | 7.18%: 8.028 mW idle against 111.793 mW on the workload (TT, final netlist with the flow's SPEF) | 14 |
 | static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 14 |
-| clock tree | port skew 50 ps, clock slew 60 ps | port registers up to 111.2 ps from their mean at SS, 23 of 1,263 over (run 12: 109.5 ps, 12 over); three clock pins over the slew limit, the worst 191.6 ps at TT: **open** | 14 |
+| clock tree | port skew 50 ps, clock slew 60 ps | run 15's ECO, scratch STA: port registers up to 57.0 ps from their mean at SS, 52 of 1,260 over (80.5 ps and 36 before the ECO), within 33.4 ps at FF; run 14, sign-off: port registers up to 111.2 ps from their mean at SS, 23 of 1,263 over (run 12: 109.5 ps, 12 over); three clock pins over the slew limit, the worst 191.6 ps at TT: **open** | 15, 14 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 14's database, Liberty at SS and FF | 14 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
@@ -149,54 +156,46 @@ figure. Beside it:
   `make finish` and whose database sign-off reads. Its incremental route
   stopped twice on run 12's database with DRT-1231, a pin without an access
   point, on flops that it had not touched (runs/13_timing_eco.rst), so the
-  ECO now takes out every signal wire and routes the whole block again on
-  its guides, which took 2 h 2 min and ended clean. Its own timer read
-  setup +10.1 ps at SS and hold +8.0 ps at FF after repair; sign-off read
-  setup -49.6 ps (32 endpoints, a lane's high-fanout read-address buffers)
-  and hold -40.3 ps at FF (25 endpoints), all of the hold misses below one
-  tree buffer whose load the ECO had changed (runs/14_eco_reroute.rst).
-- The ECO times a clock net whose pins it changes on that net's old SPEF
-  entry, which lacks the new pin, so a moved register or leaf buffer counts
-  no wire. It moved two port registers onto `clkbuf_5_28__f_clk_regs`,
-  108 and 116 um away, and that buffer's branch came later at sign-off:
-  hold misses there, port skew up to 111.2 ps (23 of 1,263 over, run 12:
-  109.5 ps and 12) and a clock-pin slew of 191.6 ps at TT on one of the
-  moved registers. The four leaf buffers that it hung on new repeaters
-  came right: their port registers, up to 109.5 ps late before, lie
-  within -2.9 and +6.0 ps of the mean on the final extraction. The
-  committed ECO therefore bounds its register moves to 30 um, and has not
-  been run in that form. The underlying cause is the tree: the east
-  half's ungated port registers hang on leaf buffers whose input wire runs
-  up to 120 um from one repeater in the west. A repeater step at the tree
-  stage, tried on the new build, moved the worst register by only 4 ps and
-  was not kept; these registers need a branch of their own before the
-  tree is built.
-- The final netlist of run 12 differs from the RTL in the next state of
-  311 registers, and the comparison leaves 9,902 more unmatched (`rtl` in
-  `signoff/pending`; 11,281 in all on run 14). The 311 come from `choice_kind` of the LENGTH
-  encoders, which synthesis takes for a state machine and recodes
-  one-hot, while the comparison pairs registers by name. A SAT comparison
-  of the encoder with its synthesized module, registers free, showed the
-  two equal in every state that the RTL can reach.
-  `flow/synth_canonicalize.tcl` keeps the binary code, and `rtl` passes
-  on the floorplan and on the placed database of a new synthesis with it. The 9,902
-  unmatched registers lie behind 105 RTL registers that the comparison
-  could not pair with registers that synthesis had merged (the packer's
-  read addresses, the lanes' `window_busy`), which reach 46 macro inputs.
-  Run 12's netlist gives the same result on its placed, clock-tree and
-  final databases, while run 11's final netlist, with the same register
-  names, had paired them. The cause is not known.
+  ECO takes out every signal wire and routes the whole block again on its
+  guides (2 h 2 min on run 14, 1 h 58 min on run 15, both clean). That new
+  route costs near-critical paths up to about 40 ps against the base's
+  extraction, so the ECO repairs setup to a 35 ps margin. On run 15 its
+  timer read +27.0 ps after repair, and the extraction of its route -19.9 ps
+  (26 endpoints, from the core reset synchronizer, whose clock comes about
+  120 ps after that of the lane 2 decoder registers that it reaches through
+  the reset's buffers). Hold at FF went from +8.0 ps on its timer to
+  -9.1 ps (41 endpoints).
+- On run 14 the ECO moved two port registers 108 and 116 um onto one tree
+  buffer, and that branch came late at sign-off (hold, port skew up to
+  111.2 ps, clock slew 191.6 ps at TT), because a net whose pins it changes
+  keeps its old SPEF entry and the new wire counts as nothing. Moves are now
+  bounded to 30 um. On run 15, 46 port registers were late, more than the
+  ECO moves one by one, so it moved 15 leaf buffers instead, 11 of them
+  onto new repeaters. That took the latest
+  port register from 80.5 to 57.0 ps at SS but left 52 registers between
+  50 and 57 ps, against 36 before. The underlying cause is the tree: the
+  east half's ungated port registers hang on leaf buffers whose input wire
+  runs up to 120 um from one repeater in the west, and they need a branch of
+  their own before the tree is built.
+- The register comparison with the RTL (`rtl`) passes on the placed
+  database of run 15, also with only its scan chains stitched, and fails on
+  its routed database: 9,897 registers differ and 104 RTL registers have no
+  partner. These are registers that synthesis merged with equal ones (the
+  packer's read addresses, whose bits equal `read_stream`, and the lanes'
+  `window_busy`), and they reach 46 macro inputs. The register names, the
+  merged registers and the gates around them are the same in the placed
+  and the tree databases. The `choice_kind` differences of runs 11 to 14
+  are gone with `flow/synth_canonicalize.tcl`. A check of the tree
+  database was started at the end of run 15 to place the cause before or
+  after the tree stage (runs/15_new_build.rst).
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
 - `make signoff` has not run from start to end as one command. Its
-  stages together take about 12 hours (route 2 h 29 min, ECO 2 h 40 min,
-  sign-off about 3 h), longer than one working session on this machine, so
-  they were run as separate steps, and the target now goes on from the
-  stages already built.
-- Run 12's database is older than the committed flow, whose synthesis
-  keeps the binary `choice_kind`. A new build from the committed flow
-  (variant `run13`) is placed and not yet routed.
+  stages together take about 12 hours (route 1 h 53 min, ECO about 2 h 40
+  min, sign-off about 3 h), longer than one working session on this
+  machine. It was started on run 15 after its route and finish, ran the
+  ECO, and goes on from there.
 - Three mutants survive, listed with their reasons in
   runs/05_bench_quality.rst.
