@@ -77,8 +77,26 @@ the placed and the tree databases have the same register names, the same
 merged registers and the same gates around them. What the tree stage
 changes for these registers is their scan input (each flop's SI goes from
 its own QN to the previous flop of its chain), their clock nets and the
-repair buffers. A check of the placed database with only the chains
-stitched was started to tell these apart.
+repair buffers. Two more checks of the same kind placed the cause in the
+tree stage:
+
+.. code-block:: text
+
+   placed database, scan chains stitched by flow/scan_stitch.tcl alone:
+   FAIL  rtl          7 of 9 items passed, 1105 s
+         fail pending/registers: nothing fails under the pending row ncs:rtl:registers: remove the row
+         fail pending/macros: nothing fails under the pending row ncs:rtl:macros: remove the row
+   tree database (4_cts):
+   OPEN  rtl          4 of 6 items passed, 1202 s
+         fail registers: 9901 of 41863 registers' next states differ from the RTL
+         note: 130 registers of the RTL have no partner: u_packer.stream[2].chunks[3], ..., side_read_address[5] and 125 more
+         note: 99 registers of the final netlist have no partner: g_lane[0].u_lane.u_words._11214_, ...
+
+So the stitched chains are not the cause. What is left is the rest of the
+tree stage: the repair after stitching, the macros' clock pins taken off
+and hung on the tree again, the tree itself, the clock balancing, the port
+register step and the repair after the tree. Each has to be checked on a
+database of its own.
 
 Timing ECO
 ----------
@@ -162,5 +180,6 @@ and 57 ps, so more registers are over the limit than before.
 Not run
 -------
 
-``signoff`` on the ECO database, the own checks on it, and the hand-off
-views. ``make signoff`` goes on with them from the ECO's result.
+``signoff`` on the ECO database. ``make signoff`` wrote the hand-off views
+from it and started the sign-off run, which could not end within this
+working session; run again, it goes on from the ECO's result.

@@ -26,8 +26,9 @@ timing session that gave sign-off's own figures on run 14, the ECO took
 setup at SS from -26.4 ps (287 endpoints) to -19.9 ps (26 endpoints) and
 the latest port register from 80.5 to 57.0 ps, while hold at FF went from
 -16.2 to -9.1 ps. `signoff` has not yet run on it. The register comparison
-with the RTL still fails on the routed build, although it passes on the
-placed database of the same build.
+with the RTL still fails on the routed build and on its tree database,
+although it passes on the placed database of the same build with its scan
+chains stitched.
 
 ## Targets
 
@@ -185,9 +186,9 @@ figure. Beside it:
   `window_busy`), and they reach 46 macro inputs. The register names, the
   merged registers and the gates around them are the same in the placed
   and the tree databases. The `choice_kind` differences of runs 11 to 14
-  are gone with `flow/synth_canonicalize.tcl`. A check of the tree
-  database was started at the end of run 15 to place the cause before or
-  after the tree stage (runs/15_new_build.rst).
+  are gone with `flow/synth_canonicalize.tcl`. The check also fails on the
+  tree database, so the cause lies in the tree stage after the stitching
+  (runs/15_new_build.rst).
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
