@@ -46,8 +46,8 @@ below come from the scratch timing session, not from `signoff`.
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
 | size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,914 instances routed: **open** | 14 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
-| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 51.6% placed, 53.65% on the final database | 14 |
-| SLVT share | at most 35% of cells | 18.33% on the final database | 14 |
+| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database (run 14: 53.65%) | 15 |
+| SLVT share | at most 35% of cells | 17.03% on the final database (run 14: 18.33%) | 15 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 482.0 to 727.9 ps of slack at SS (estimate, typical macro views) | 14 |
 | bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 14 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 14 |
@@ -57,12 +57,12 @@ below come from the scratch timing session, not from `signoff`.
 | detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 14 |
 | DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 14 |
 | LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 14 |
-| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 14 |
-| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 14 |
-| idle power | at most 15% of full load (standard cells) | 7.18%: 8.028 mW idle against 111.793 mW on the workload (TT, final netlist with the flow's SPEF) | 14 |
+| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 15, 14 |
+| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 15, 14 |
+| idle power | at most 15% of full load (standard cells) | 7.26%: 8.076 mW idle against 111.299 mW on the workload (TT, final netlist with the flow's SPEF) | 15 |
 | static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 14 |
 | clock tree | port skew 50 ps, clock slew 60 ps | run 15's ECO, scratch STA: port registers up to 57.0 ps from their mean at SS, 52 of 1,260 over (80.5 ps and 36 before the ECO), within 33.4 ps at FF; run 14, sign-off: port registers up to 111.2 ps from their mean at SS, 23 of 1,263 over (run 12: 109.5 ps, 12 over); three clock pins over the slew limit, the worst 191.6 ps at TT: **open** | 15, 14 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 14's database, Liberty at SS and FF | 14 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 15's ECO database, Liberty at SS and FF, each in a session of its own | 15 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
