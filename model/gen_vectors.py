@@ -40,6 +40,9 @@ Level 0 needs a count unless it lists its entries, and "first" sets a list
 level's first offset. A list entry is a length, null (a null with no
 children), {"null": n} (a null owning n children), a list of entries or
 {"repeat": n, "of": [entries]}. A leaf entry is a value, null or "random".
+A leaf of {"omitted": true} sends no leaf block, so the stripe ends with the
+children of its last list level outstanding (an order fault), and that
+level's lengths may then be as large as 32-bit offsets allow.
 
 random_stripes takes "count", "depth" [low, high], "rows" [low, high],
 "beats" [low, high] and "empty" (the share of stripes with no block).
@@ -164,6 +167,10 @@ def build_column(spec, rng):
         levels.append(Level(validity, offsets))
         count = offsets[-1] - offsets[0]
 
+    if spec["leaf"].get("omitted"):
+        levels.append(Level([], None, []))
+        return levels
+
     entries = level_entries(spec["leaf"], count, rng, True)
     validity = [0 if e is None else 1 for e in entries]
     values = [rng.getrandbits(32) if e is None or e == "random" else e for e in entries]
@@ -197,6 +204,32 @@ def random_root_blocks(rng, rows):
     while sum(sizes) < rows:
         sizes.append(rng.choice([1, 7, 8, 9, rng.randint(1, 512), 512]))
     return sizes
+
+
+def frame_lists(levels, root_blocks=None, junk=None):
+    depth = model.depth_of(levels)
+    beats = []
+    records = []
+
+    def emit(k, start, count, sizes=None):
+        level = levels[k]
+        position = start
+        sizes = list(sizes or [])
+        while position < start + count:
+            size = sizes.pop(0) if sizes else model.BLOCK_ENTRIES
+            size = min(size, start + count - position)
+            first_beat = len(beats)
+            beats.extend(model.validity_beats(k, level.validity[position:position + size], junk))
+            beats.extend(model.body_beats(4 + k, level.offsets[position:position + size + 1], junk))
+            records.append(model.BlockRecord(k, position, size, first_beat, len(beats) - first_beat))
+            if k + 1 < depth:
+                child_start = level.offsets[position] - level.offsets[0]
+                child_end = level.offsets[position + size] - level.offsets[0]
+                emit(k + 1, child_start, child_end - child_start)
+            position += size
+
+    emit(0, 0, len(levels[0].validity), root_blocks)
+    return beats, records
 
 
 # faults
@@ -407,7 +440,13 @@ class Run:
         if model.depth_of(levels) != self.ingest.config_depth:
             raise ValueError("stripe of depth %d under CONFIG depth %d"
                              % (model.depth_of(levels), self.ingest.config_depth))
-        beats, records = model.frame_stripe(levels, event.get("root_blocks"), self.junk)
+        omitted = spec["leaf"].get("omitted", False)
+        if omitted and "fault" in event:
+            raise ValueError("a stripe without its leaf takes no other fault")
+        if omitted:
+            beats, records = frame_lists(levels, event.get("root_blocks"), self.junk)
+        else:
+            beats, records = model.frame_stripe(levels, event.get("root_blocks"), self.junk)
         accepted = len(records)
         if "fault" in event:
             beats, accepted = inject_fault(event["fault"], beats, records, levels, self.rng)
@@ -436,7 +475,8 @@ class Run:
             if index < cut:
                 self.beat(beats[index])
         if cut == len(beats):
-            self.columns.append((levels_from_blocks(levels, records[:accepted]), "fault" not in event))
+            whole = "fault" not in event and not omitted
+            self.columns.append((levels_from_blocks(levels, records[:accepted]), whole))
 
     def random_stripes(self, params):
         low, high = params.get("beats", [20, 400])

@@ -1727,6 +1727,8 @@ module ncs_tb;
         run_vectors("rle");
         run_vectors("window_flags");
         run_short_blocks();
+        // these stripes end on an order fault, which stays set in ERRORS, so they go last
+        run_vectors("wide_lengths");
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
