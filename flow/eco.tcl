@@ -274,6 +274,11 @@ dict for {leaf_name leaf} $leaves {
         $leaf_input connect [[$chosen findITerm Y] getNet]
     }
     incr leaf_moves
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            dict set pins_moved [[$iterm getInst] getName] 1
+        }
+    }
     puts [format "eco: %s, port registers %.1f to %.1f ps, input %.1f ps, now on %s at %.1f ps, %.1f um away%s" \
         $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {($input_arrival - $mean) * 1e12}] \
         [$chosen getName] [expr {([ncs_pin_arrival $chosen Y] - $mean) * 1e12}] [expr {$best / double($dbu)}] \
@@ -282,12 +287,73 @@ dict for {leaf_name leaf} $leaves {
 puts "eco: $leaf_moves leaf buffers moved on the clock tree, $repeaters repeaters added"
 incr moved $leaf_moves
 
+# core reset synchronizer
+# Its last stage starts a one-cycle path to every register of the domain,
+# through the lanes' wide load enables. The tree builder put it on a deep
+# leaf of the port-register branch, about 100 ps after the mean, and after
+# run 15's ECO its paths into lane 2 missed setup by 20 ps with 122 ps of
+# skew against them. It is hung on the nearest tree buffer that leads the
+# mean by 60 to 120 ps. Its own input from the first stage then gains
+# hold, and the repair below sees the reset paths' new hold.
+set sync ""
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core_reset_sync/stage\\?\[1\\?\]} [$inst getName]]} {
+        set sync $inst
+    }
+}
+if {$sync eq ""} {
+    error "eco: no last stage of the core reset synchronizer"
+}
+set sync_offset [expr {[ncs_pin_arrival $sync CLK] - $mean}]
+lassign [$sync getLocation] x y
+set chosen ""
+set best [expr {150 * $dbu}]
+foreach buffer [ncs_tree_buffers [ncs_tree_root [$sync findITerm CLK]]] {
+    if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
+        continue
+    }
+    set lead [expr {$mean - $arrival}]
+    if {$lead < 60e-12 || $lead > 120e-12} {
+        continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance <= $best} {
+        set best $distance
+        set chosen $buffer
+    }
+}
+if {$chosen eq ""} {
+    puts [format "eco: %s %.1f ps from the mean, no tree buffer within reach" [$sync getName] [expr {$sync_offset * 1e12}]]
+} else {
+    set clock_pin [$sync findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$chosen findITerm Y] getNet]
+    dict set pins_moved [$sync getName] 1
+    incr moved
+    puts [format "eco: %s %.1f ps from the mean, now on %s at %.1f ps, %.1f um away" [$sync getName] \
+        [expr {$sync_offset * 1e12}] [$chosen getName] [expr {([ncs_pin_arrival $chosen Y] - $mean) * 1e12}] \
+        [expr {$best / double($dbu)}]]
+}
+
 # A clock pin moved under the SPEF leaves the estimator inconsistent
 # (EST-0104 in repair), so the parasitics are read again.
 if {$moved > 0} {
     log_cmd estimate_parasitics -placement
     log_cmd read_spef -corner slow $::env(NCS_ECO_SPEF_SLOW)
     log_cmd read_spef -corner fast $::env(NCS_ECO_SPEF_FAST)
+    # A moved clock pin keeps its net's old SPEF entry, in which it has no
+    # wire, so its register looks earlier than it is. On run 15 the hold of
+    # such port registers lost up to 17 ps to the new route, against about
+    # 5 ps elsewhere, so their hold repair gets 15 ps more uncertainty.
+    set moved_clock_pins {}
+    dict for {name flag} $pins_moved {
+        lappend moved_clock_pins [sta::find_pin "$name/CLK"]
+    }
+    if {[llength $moved_clock_pins]} {
+        set_clock_uncertainty -hold 23 $moved_clock_pins
+    }
+    puts "eco: [llength $moved_clock_pins] registers with a moved clock get 23 ps of hold uncertainty"
     report_eco_timing moved
     lassign [::clock_arrival::measure clk] name pins means
     set mean [dict get $means slow]
@@ -309,8 +375,9 @@ if {$moved > 0} {
 # repair
 # The margins cover the nets that repair changes, which are timed on
 # placement estimates until they are routed. Every other net keeps the
-# sign-off extraction, derates included.
-log_cmd repair_design -slew_margin 5 -cap_margin 5
+# sign-off extraction, derates included. With a slew margin of 5%, run 15's
+# new route left 13 pins over the limit at SS and 21 at FF, by up to 6%.
+log_cmd repair_design -slew_margin 10 -cap_margin 5
 
 # wide routed nets
 # repair_design buffers by Steiner estimates, and a few wide nets behind a
@@ -413,18 +480,14 @@ puts [format "eco: %d cells added, %d resized; %d nets changed" $added $resized 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-if {[env_var_equals NCS_ECO_STOP grt]} {
-    log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-    exit
-}
-
-# detailed route
+# wires out
 # On the routed database the incremental route stopped twice with DRT-1231,
 # about 25 minutes in, on scan-enable pins of flops that the ECO had not
 # touched, and each retry met another such pin. Every signal wire is
-# therefore taken out and the whole block is routed again on its guides,
-# the changed nets on their new ones. The retry on a named pin stays as a
-# fallback.
+# therefore taken out, and eco_route.tcl routes the whole block again on
+# its guides, the changed nets on their new ones. It runs in a session of
+# its own, since this one holds both corners' extraction and timing, and
+# the router beside them needed about 29 GB of swap on run 15.
 set rewired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -434,47 +497,5 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rewired nets taken out"
 
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-set route_log $::env(LOG_DIR)/6_eco_route.log
-set attempts 0
-while 1 {
-    utl::teeFileBegin $route_log
-    set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
-    utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    set log [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 5} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        if {[string match PIN/* $pin]} {
-            set net [[$block findBTerm [string range $pin 4 end]] getNet]
-        } else {
-            set net [[$block findITerm $pin] getNet]
-        }
-        if {[$net getWire] ne "NULL"} {
-            puts "eco: no access to $pin, routing [$net getName] again"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-
-# antennas
-if {[repair_antennas]} {
-    log_cmd detailed_route {*}$route_arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# fill
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# result
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
