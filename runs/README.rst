@@ -45,6 +45,9 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            on the flow's SPEF
 15  15_new_build.rst           ECO, detailed    -19.9 ps  -0.220 ns -9.1 ps 0        0     583 cells added; scratch
                                route                                (FF)                   STA on the flow's SPEF
+16  16_signoff.rst            sign-off         -19.9 ps  -0.220 ns -9.1 ps 0        0     53.60%, 262,411 cells; RTL
+                               (run 15's ECO)                       (FF)                   comparison passes; VDD drop
+                                                                                           2.60%; 21 slew misses (FF)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

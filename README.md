@@ -10,25 +10,20 @@ macros.
 
 ![routed database of run 15 after its timing ECO, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The whole
-`signoff` run was last made on the database of run 14, the timing ECO of
-run 12 ([runs/14_eco_reroute.rst](runs/14_eco_reroute.rst)), in both modes
-at every corner. It gave `SIGNOFF OPEN` with 23 checks passed, so every
-miss that it found stands in `signoff/pending`: routing, LVS, DRC, IR drop,
-electrical rules and the gate-level bench pass, while setup and hold at the
-core clock, port skew, clock slew, the comparison of the final netlist with
-the RTL, the cell count and the short-block rate remain open.
+The design is **not signed off**. The whole `signoff` run was last made
+by `make signoff` on run 15's timing ECO ([runs/16_signoff.rst](runs/16_signoff.rst)),
+in both modes at every corner, and gave `SIGNOFF OPEN`. Routing, LVS, DRC,
+IR drop, the grid, crossings, equivalence, the register comparison with
+the RTL and the gate-level bench pass. Setup at SS (-19.9 ps on 26
+endpoints), hold at TT and FF (-0.9 and -9.1 ps), port skew (one register
+at 67.1 ps, 53 over 50 ps), the slew of one clock pin, the slew of 13 to
+21 data pins (up to 340 ps against 320 ps), the cell count and the
+short-block rate remain open, each in `signoff/pending`.
 
-Run 15 ([runs/15_new_build.rst](runs/15_new_build.rst)) is a new build from
-the committed flow, routed clean, and its timing ECO, which `make signoff`
-ran and which routed clean as well. On the flow's extraction, in a scratch
-timing session that gave sign-off's own figures on run 14, the ECO took
-setup at SS from -26.4 ps (287 endpoints) to -19.9 ps (26 endpoints) and
-the latest port register from 80.5 to 57.0 ps, while hold at FF went from
--16.2 to -9.1 ps. `signoff` has not yet run on it. The register comparison
-with the RTL still fails on the routed build and on its tree database,
-although it passes on the placed database of the same build with its scan
-chains stitched.
+A trial of the next timing ECO (`flow/eco.tcl` of commit c71f468, variant
+`eco16`) moves the core reset synchronizer's last stage onto an early
+tree buffer, gives the registers whose clocks it moves more hold margin
+and repairs slew to a 10% margin ([runs/17_eco_trial.rst](runs/17_eco_trial.rst)).
 
 ## Targets
 
@@ -36,32 +31,33 @@ Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
 run 11 was built with the flow of commit 975debe, run 12 with the flow of
 commit 4de4d02, and run 14 is the ECO of commit 33b8846 on run 12's
 database. All were judged by `signoff` 1.6d. Run 15 was built with the
-flow of commit 36f71fe and its ECO is that of commit a019ef8; its figures
-below come from the scratch timing session, not from `signoff`.
+flow of commit 36f71fe and its ECO is that of commit a019ef8; run 16 is the
+sign-off of that ECO database by `make signoff` at commit 98c1990.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | run 15's ECO, flow's extraction, scratch STA: setup -19.9 ps at SS, 26 endpoints, TNS -0.220 ns; hold met at SS (+7.3 ps), -9.1 ps at FF (41 endpoints); sign-off, extracted, run 14: setup -49.6 ps at SS, 32 endpoints, TNS -0.435 ns; hold -20.4 ps at SS, -29.1 ps at TT, -40.3 ps at FF (25 endpoints); run 12 before the ECO: setup -36.1 ps, 176 endpoints, hold -12.3 ps at FF: **open** | 15, 14 |
+| core clock | 1.0 GHz at SS | sign-off of run 15's ECO: setup -19.9 ps at SS, 26 endpoints, TNS -0.220 ns (core reset synchronizer to lane 2's decoder); hold +7.3 ps at SS, -0.9 ps at TT (2 endpoints), -9.1 ps at FF (41 endpoints, input ports into port registers); run 14: setup -49.6 ps, hold -40.3 ps at FF: **open** | 16, 14 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
-| size | about 50,000 placed cells | 257,808 synthesized (236,228 logic cells against a bar of 150,000); 273,914 instances routed: **open** | 14 |
+| size | about 50,000 placed cells | 259,000 synthesized (237,401 logic cells against a bar of 150,000); 262,411 cells placed in the final database: **open** | 16 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database (run 14: 53.65%) | 15 |
 | SLVT share | at most 35% of cells | 17.03% on the final database (run 14: 18.33%) | 15 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 482.0 to 727.9 ps of slack at SS (estimate, typical macro views) | 14 |
-| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 14 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 27 of 30 and 20 of 20 | 14 |
-| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 14 |
-| final netlist against the RTL | every register's next state | run 15 before its ECO: 9,897 registers differ, 104 RTL registers unpaired, the `choice_kind` differences gone; passes on the same build's placed database, chains stitched or not; run 14: 11,281 registers differ or are unmatched (run 12: 10,213), from one register that synthesis recodes and from registers that it merged (see Open items); **open** | 15, 14 |
+| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 16 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 28 of 30 and 20 of 20 with the wide LENGTH stripes of commit 1ceed5b (27 of 30 in run 16, which ran before them) | 16 |
+| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 16 |
+| final netlist against the RTL | every register's next state | pass on run 15's ECO database (all 41,863 registers and 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 16 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
-| detailed route | no violation | the ECO's route of every net: no router violation after nine iterations; sign-off's routing check passes (run 11: 234 and 22 shorts) | 14 |
-| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 14 |
-| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 14 |
+| detailed route | no violation | the ECO's route of every net: no router violation; sign-off's routing check passes | 16 |
+| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 16 |
+| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 16 |
 | scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 15, 14 |
 | unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 15, 14 |
 | idle power | at most 15% of full load (standard cells) | 7.26%: 8.076 mW idle against 111.299 mW on the workload (TT, final netlist with the flow's SPEF) | 15 |
-| static IR drop | 3% per rail | sign-off: VDD 2.61% (18.3 mV), VSS 2.36% (16.5 mV), fed at the M9 pins (run 11: VDD 3.11%) | 14 |
-| clock tree | port skew 50 ps, clock slew 60 ps | run 15's ECO, scratch STA: port registers up to 57.0 ps from their mean at SS, 52 of 1,260 over (80.5 ps and 36 before the ECO), within 33.4 ps at FF; run 14, sign-off: port registers up to 111.2 ps from their mean at SS, 23 of 1,263 over (run 12: 109.5 ps, 12 over); three clock pins over the slew limit, the worst 191.6 ps at TT: **open** | 15, 14 |
+| static IR drop | 3% per rail | sign-off: 2.60% (18.2 mV), fed at the M9 pins (run 11: VDD 3.11%) | 16 |
+| clock tree | port skew 50 ps, clock slew 60 ps | sign-off of run 15's ECO: port registers up to 67.1 ps from their mean at SS (the core reset synchronizer's first stage), 53 of 1,261 over; one clock pin at 88.5 ps at TT (`lane_enable[2]`, on a repeater net); run 14: 111.2 ps, 23 over, 191.6 ps: **open** | 16, 14 |
+| data slew | Liberty's limit (320 ps) | 13 pins over at SS and TT, 21 at FF, worst 340.0 ps at FF, in lane 1's range queue: **open** | 16 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run 15's ECO database, Liberty at SS and FF, each in a session of its own | 15 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
@@ -178,17 +174,16 @@ figure. Beside it:
   east half's ungated port registers hang on leaf buffers whose input wire
   runs up to 120 um from one repeater in the west, and they need a branch of
   their own before the tree is built.
-- The register comparison with the RTL (`rtl`) passes on the placed
-  database of run 15, also with only its scan chains stitched, and fails on
-  its routed database: 9,897 registers differ and 104 RTL registers have no
-  partner. These are registers that synthesis merged with equal ones (the
-  packer's read addresses, whose bits equal `read_stream`, and the lanes'
-  `window_busy`), and they reach 46 macro inputs. The register names, the
-  merged registers and the gates around them are the same in the placed
-  and the tree databases. The `choice_kind` differences of runs 11 to 14
-  are gone with `flow/synth_canonicalize.tcl`. The check also fails on the
-  tree database, so the cause lies in the tree stage after the stitching
-  (runs/15_new_build.rst).
+- The register comparison with the RTL (`rtl`) passes on run 15's ECO
+  database, which is the one signed, but it failed on the routed and tree
+  databases of runs 12 to 15. On run 15's tree stage it passed after every
+  hook up to `port_clock.tcl` and failed after the timing repair, although
+  the netlists before and after that repair differ only in buffers, and
+  the one without any buffer failed as well (runs/16_signoff.rst). Its
+  verdict therefore follows something other than the logic, most likely
+  how it pairs the registers that synthesis recoded or merged, and a later
+  database may fail it again with the same logic. `equiv` proves the final
+  netlist equal to the synthesized one.
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
@@ -198,5 +193,12 @@ figure. Beside it:
   min, sign-off about 3 h), longer than one working session on this
   machine. It was started on run 15 after its route and finish, ran the
   ECO, and goes on from there.
-- Three mutants survive, listed with their reasons in
-  runs/05_bench_quality.rst.
+- Two mutants survive: the output clock gate's enable held on, and the
+  side writer's `busy` term held off (runs/05_bench_quality.rst). A
+  recorder of every output port, every cycle, in all twelve bench runs from
+  zero and all-ones starts, showed no difference for the second, and for
+  the first only `m_axis_tdest` and `m_axis_tlast` clearing one edge
+  earlier while `m_axis_tvalid` is low during a core reset, which the
+  specification leaves free. The bench may not reach inside the design,
+  so neither has a test. The third survivor of run 05, the LENGTH
+  encoder's bit 23, is caught by the wide LENGTH stripes of the `rle` run.
