@@ -64,6 +64,11 @@ The first column is the scratch timing session on the flow's extraction,
 which leaves the reset ports' registers out of the port registers, the
 second sign-off's own. Hold at TT was not read before the ECO.
 
+The own checks that ``make signoff`` runs after the command passed all
+seven on the same database, with the figures of run 15 (utilization
+53.60%, SLVT 17.03%, idle power 7.26%, 0 failing scan chains, 0 unknowns
+after reset, floorplan rules, read latency one cycle).
+
 The register comparison passed on the ECO database, for the first time
 on a routed database, so its two pending rows were removed. The slew
 misses are new: the ECO repaired slew to a 5% margin on the base's
