@@ -88,6 +88,27 @@ log_cmd global_route -start_incremental
 # branch up to 60 ps late at sign-off.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set port_cells [ncs_port_registers]
+
+# The reset ports have budgets too, so sign-off counts the synchronizers'
+# first stages among the port registers (run 15's ECO left the core one
+# 67 ps late), while the tree's hooks leave them out.
+foreach port_name {rst_n axil_rst_n} {
+    set nets [list [[$block findBTerm $port_name] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[ncs_is_register $inst]} {
+                dict set port_cells [$inst getName] $inst
+            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+
 lassign [::clock_arrival::measure clk] name pins means
 set mean [dict get $means slow]
 set late {}
