@@ -48,6 +48,9 @@ run record                     stage reached    WNS       TNS       hold    over
 16  16_signoff.rst            sign-off         -19.9 ps  -0.220 ns -9.1 ps 0        0     53.60%, 262,411 cells; RTL
                                (run 15's ECO)                       (FF)                   comparison passes; VDD drop
                                                                                            2.60%; 21 slew misses (FF)
+17  17_eco_trial.rst          ECO, detailed    -20.6 ps  -0.168 ns -22.3   0        0     trial ECO ``eco16`` on run
+                               route                                ps (FF)                15; scratch STA on the
+                                                                                           flow's SPEF
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
