@@ -21,9 +21,13 @@ at 67.1 ps, 53 over 50 ps), the slew of one clock pin, the slew of 13 to
 short-block rate remain open, each in `signoff/pending`.
 
 A trial of the next timing ECO (`flow/eco.tcl` of commit c71f468, variant
-`eco16`) moves the core reset synchronizer's last stage onto an early
-tree buffer, gives the registers whose clocks it moves more hold margin
-and repairs slew to a 10% margin ([runs/17_eco_trial.rst](runs/17_eco_trial.rst)).
+`eco16`, [runs/17_eco_trial.rst](runs/17_eco_trial.rst)) hung the core
+reset synchronizer's last stage on an early tree buffer, and the reset
+paths then met setup. On the flow's extraction it was no better as a whole
+(setup -20.6 ps on lane 1's decoder, hold -22.3 ps at FF on the reset's
+first stage), so the signed database stays that of run 16. The ECO of the
+current commit also counts the reset ports' registers among the port
+registers, and has not been routed.
 
 ## Targets
 
@@ -98,7 +102,8 @@ placed database and the floorplan rules. The flow alone:
     make grt           # global route and its repair
     make route         # detailed routing at 12 threads
     make finish        # fill and GDS
-    make eco           # timing ECO on the routed database (variant eco)
+    make eco           # timing ECO on the routed database (variant eco,
+                       # or ECO_VARIANT=name for a trial beside it)
     make views         # hand-off views of the ECO database in build/views
     make report STAGE=4_1_cts   # slack at both corners, clock means, size
     make own_checks    # the project's own checks on the final database
@@ -149,28 +154,30 @@ figure. Beside it:
   which is part of the repository. With twelve iterations allowed, the
   route of run 12 reached no violation in its eighth, in 2 h 29 min.
 - Setup and hold misses with extracted parasitics go to the timing ECO,
-  `make eco` (`flow/eco.tcl`), which `make signoff` runs after
-  `make finish` and whose database sign-off reads. Its incremental route
-  stopped twice on run 12's database with DRT-1231, a pin without an access
-  point, on flops that it had not touched (runs/13_timing_eco.rst), so the
-  ECO takes out every signal wire and routes the whole block again on its
-  guides (2 h 2 min on run 14, 1 h 58 min on run 15, both clean). That new
-  route costs near-critical paths up to about 40 ps against the base's
-  extraction, so the ECO repairs setup to a 35 ps margin. On run 15 its
-  timer read +27.0 ps after repair, and the extraction of its route -19.9 ps
-  (26 endpoints, from the core reset synchronizer, whose clock comes about
-  120 ps after that of the lane 2 decoder registers that it reaches through
-  the reset's buffers). Hold at FF went from +8.0 ps on its timer to
-  -9.1 ps (41 endpoints).
+  `make eco` (`flow/eco.tcl`, then `flow/eco_route.tcl` in a session of
+  its own), which `make signoff` runs after `make finish` and whose
+  database sign-off reads. Its incremental route stopped twice on run 12's
+  database with DRT-1231, a pin without an access point, on flops that it
+  had not touched (runs/13_timing_eco.rst), so the ECO takes out every
+  signal wire and routes the whole block again on its guides (about two
+  hours, clean on runs 14, 15 and 17). That new route moves near-critical
+  paths by up to about 50 ps against the ECO's timer: on run 15 it read
+  +27.0 ps after repair and sign-off -19.9 ps, and on the trial of run 17
+  +28.7 and -20.6 ps, each time on a different path. Hold at FF moved the
+  same way on port registers whose clocks the ECO had moved or whose leaf
+  wire the route changed. A route of only the changed nets is the next
+  step.
 - On run 14 the ECO moved two port registers 108 and 116 um onto one tree
   buffer, and that branch came late at sign-off (hold, port skew up to
   111.2 ps, clock slew 191.6 ps at TT), because a net whose pins it changes
   keeps its old SPEF entry and the new wire counts as nothing. Moves are now
   bounded to 30 um. On run 15, 46 port registers were late, more than the
   ECO moves one by one, so it moved 15 leaf buffers instead, 11 of them
-  onto new repeaters. That took the latest
-  port register from 80.5 to 57.0 ps at SS but left 52 registers between
-  50 and 57 ps, against 36 before. The underlying cause is the tree: the
+  onto new repeaters. That took the latest ingest register from 80.5 to
+  57.0 ps at SS but left 52 registers between 50 and 57 ps, against 36
+  before, and sign-off found the reset synchronizer's first stage at
+  67.1 ps, since the ECO did not count it as a port register (run 16). The
+  underlying cause is the tree: the
   east half's ungated port registers hang on leaf buffers whose input wire
   runs up to 120 um from one repeater in the west, and they need a branch of
   their own before the tree is built.
@@ -192,7 +199,9 @@ figure. Beside it:
   stages together take about 12 hours (route 1 h 53 min, ECO about 2 h 40
   min, sign-off about 3 h), longer than one working session on this
   machine. It was started on run 15 after its route and finish, ran the
-  ECO, and goes on from there.
+  ECO, and ran the sign-off of run 16 to its end in a later session. The
+  ECO of the current commit differs from run 16's, so the next
+  `make signoff` runs the ECO again before the sign-off.
 - Two mutants survive: the output clock gate's enable held on, and the
   side writer's `busy` term held off (runs/05_bench_quality.rst). A
   recorder of every output port, every cycle, in all twelve bench runs from
