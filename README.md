@@ -47,7 +47,7 @@ sign-off of that ECO database by `make signoff` at commit 98c1990.
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database (run 14: 53.65%) | 15 |
 | SLVT share | at most 35% of cells | 17.03% on the final database (run 14: 18.33%) | 15 |
-| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 482.0 to 727.9 ps of slack at SS (estimate, typical macro views) | 14 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.8 to 729.0 ps of slack at SS on the signed database (estimate, typical macro views) | 16 |
 | bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 16 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 28 of 30 and 20 of 20 with the wide LENGTH stripes of commit 1ceed5b (27 of 30 in run 16, which ran before them) | 16 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 16 |
