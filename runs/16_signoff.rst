@@ -147,10 +147,14 @@ core reset of the ``registers`` run, which the specification leaves free.
 The bench is not allowed to read signals inside the design, so neither has
 a test, and both stay listed.
 
+With the new stripes, ``--only bench,goals,coverage`` passed all 16 bench
+items and measured 99.3% of lines and 99.2% of branches (98.7% and 96.8%
+in this sign-off run). The short-block rate stays at 0.771.
+
 Not run
 -------
 
 The scratch tree databases were made with the committed hooks in a scratch
 session and not kept. The bench with the wide LENGTH stripes ran in its
-own bench and mutant checks, not in this sign-off run, and coverage and
-gate-level simulation were not run on it.
+own bench, coverage and mutant checks, not in this sign-off run, and
+gate-level simulation was not run on it.

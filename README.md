@@ -49,7 +49,7 @@ sign-off of that ECO database by `make signoff` at commit 98c1990.
 | SLVT share | at most 35% of cells | 17.03% on the final database (run 14: 18.33%) | 15 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.8 to 729.0 ps of slack at SS on the signed database (estimate, typical macro views) | 16 |
 | bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 16 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.7%, 96.8%; 28 of 30 and 20 of 20 with the wide LENGTH stripes of commit 1ceed5b (27 of 30 in run 16, which ran before them) | 16 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20, with the wide LENGTH stripes of commit 1ceed5b (run 16 ran before them: 98.7%, 96.8%, 27 of 30) | 16 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 16 |
 | final netlist against the RTL | every register's next state | pass on run 15's ECO database (all 41,863 registers and 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 16 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
