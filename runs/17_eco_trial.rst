@@ -96,6 +96,23 @@ mean while the route changed its leaf's wire. The trial is therefore not
 better than run 16 as a whole, and the signed database stays that of run
 16.
 
+``signoff run --only rtl,electrical`` on this database (a scratch
+configuration that differs from ``signoff/ncs.toml`` only in its
+database) gave:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 849 s
+   OPEN  electrical   7 of 13 items passed, 2123 s
+           fail slew/func/SS: 39 pins over; worst g_lane[1].u_lane/g_decoder.u_decoder/_08901_/B 0.3486 ns (at most 0.32)
+           fail slew/func/FF: 53 pins over; worst g_lane[1].u_lane/g_decoder.u_decoder/_08901_/B 0.3793 ns (at most 0.32)
+
+The register comparison passed here as well. The slew margin of 10% did
+not hold: the misses lie on lane 1's decoder again, on the loads of the
+same 115-load net as the worst setup path, whose wire the new route
+changed after the ECO's repair had read the base's extraction (39 pins at
+SS and 53 at FF, against 13 and 21 in run 16).
+
 What follows from it:
 
 * The reset synchronizer's clock is right, and the reset paths met setup.
@@ -106,7 +123,7 @@ What follows from it:
   leaf buffer, whose input arrived 3.3 ps after the mean, onto a tree
   buffer 42.3 ps ahead of it.
 * The full new route of every net moves near-critical paths by up to
-  50 ps, so a margin that covers it costs area everywhere. A route of only
+  50 ps and the slew of wide nets by up to 18%, so a margin that covers it costs area everywhere. A route of only
   the changed nets, which stopped on DRT-1231 in run 13, is the better
   next step, now that the route has a session of its own in which a retry
   costs little memory.
