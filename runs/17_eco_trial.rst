@@ -121,11 +121,12 @@ What follows from it:
   ECO session on the same base (variant ``eco17``, stopped after the
   moves) then found 47 late port registers and moved the first stage's
   leaf buffer, whose input arrived 3.3 ps after the mean, onto a tree
-  buffer 42.3 ps ahead of it.
+  buffer 42.3 ps ahead of the mean.
 * The full new route of every net moves near-critical paths by up to
-  50 ps and the slew of wide nets by up to 18%, so a margin that covers it costs area everywhere. A route of only
-  the changed nets, which stopped on DRT-1231 in run 13, is the better
-  next step, now that the route has a session of its own in which a retry
+  50 ps and takes wide nets up to 18% past the slew limit from within a
+  10% margin, so a margin that covers it costs area everywhere. A route
+  of only the changed nets, which stopped on DRT-1231 in run 13, is the
+  better next step, now that the route has a session of its own in which a retry
   costs little memory.
 
 Not run
