@@ -25,7 +25,8 @@ A trial of the next timing ECO (`flow/eco.tcl` of commit c71f468, variant
 reset synchronizer's last stage on an early tree buffer, and the reset
 paths then met setup. On the flow's extraction it was no better as a whole
 (setup -20.6 ps on lane 1's decoder, hold -22.3 ps at FF on the reset's
-first stage), so the signed database stays that of run 16. The ECO of the
+first stage, 53 data pins over the slew limit at FF), so the signed
+database stays that of run 16. The ECO of the
 current commit also counts the reset ports' registers among the port
 registers, and has not been routed.
 
