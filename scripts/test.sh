@@ -31,8 +31,15 @@ signoff_step() {
 
 mkdir -p build
 step "model and vectors" python3 -m pytest -q model
-step "signoff lock, design, bench, goals, coverage, mutants" signoff_step build/test_bench.log --only lock,design,bench,goals,coverage,mutants --out build/signoff/test_bench
+# The bench shares no files with the flow, so it runs beside the flow's
+# first stages, and its log is shown once the flow is done.
+signoff run signoff/ncs.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/test_bench \
+    > build/test_bench.log 2>&1 &
+bench=$!
 step "flow to global placement" make place_gp
+wait $bench
+step "signoff lock, design, bench, goals, coverage, mutants" \
+    bash -c 'cat build/test_bench.log; grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" build/test_bench.log'
 step "early sign-off on the placed database" signoff_step build/test_early.log --early $results/3_3_place_gp.odb --out build/signoff/test_early
 step "floorplan and scan rules" make floorplan_rules
 
