@@ -33,7 +33,7 @@ STAGE_INPUTS = \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/clock_tree.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \
 	$(LOGS)/6_report.log:flow/final_rc.tcl \
-	$(ECO_RESULTS)/6_final.odb:flow/eco.tcl,flow/eco_route.tcl,flow/clock_tree.tcl,flow/slvt_limit.tcl,flow/flow.sdc,constraints/func.sdc
+	$(ECO_RESULTS)/6_final.odb:flow/eco.tcl,flow/clock_tree.tcl,flow/slvt_limit.tcl,flow/flow.sdc,constraints/func.sdc
 
 .PHONY: synth floorplan place place_gp cts grt route finish eco views floorplan_rules stale clean picture test report rebank_slack own_checks signoff
 
@@ -51,11 +51,10 @@ grt: stale
 
 # Timing ECO on the routed base database, written as the variant eco, whose
 # 6_final is the database that sign-off reads. Both corners read the base's
-# extraction, since ASAP7 has one set of rules. The ECO's own session ends
-# after the incremental global route (6_eco_grt.odb), and the detailed route
-# runs in a second one. NCS_ECO_STOP=grt runs only the first. The ECO is run
-# again only when the base's final database is newer or the ECO's own inputs
-# changed. ECO_VARIANT lets a trial ECO run beside the signed-off one.
+# extraction, since ASAP7 has one set of rules. NCS_ECO_STOP=grt ends it
+# after the incremental global route. The ECO is run again only when the
+# base's final database is newer or the ECO's own inputs changed.
+# ECO_VARIANT lets a trial ECO run beside the signed-off one.
 ECO_VARIANT   ?= eco
 ECO_RESULTS    = $(WORK_HOME)/results/asap7/ncs/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
@@ -71,7 +70,6 @@ endif
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
 		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_session
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

@@ -523,14 +523,7 @@ more than 30 ps after the mean, buffers are taken out of the lowest such
 chain above them, as long as no port register below it comes more than
 30 ps early. On the routed database, the timing ECO hangs a leaf buffer
 whose port registers are still more than 40 ps late on a new repeater,
-halfway to a tree buffer that leads it by that much. It also hangs the last
-stage of the core reset synchronizer, which starts a one-cycle path to
-every register of the domain, on a tree buffer 60 to 120 ps ahead of the
-mean, so that the tree's skew works for the reset paths and not against
-them. A register hung straight on a tree net that also feeds tree buffers,
-more than 40 um from the net's nearest buffer, gets a leaf buffer of its own
-beside that buffer, so that no clock pin sits at the end of a long branch
-of a trunk net.
+halfway to a tree buffer that leads it by that much.
 
 Scan replaces plain flops by ``SDFH`` flops and stitches 16 chains by
 location, one clock domain to a chain, ``axil_clk`` on its own chain. The

@@ -48,8 +48,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # extracted parasitics
-# Placement estimates go in first, under the SPEF, for the clock moves
-# below. Repair reads global-route estimates instead (see below).
+# Placement estimates go in first, under the SPEF. A net that repair
+# changes loses its SPEF values and falls back to the estimate, where it
+# would otherwise have no wire at all.
 log_cmd estimate_parasitics -placement
 log_cmd read_spef -corner slow $::env(NCS_ECO_SPEF_SLOW)
 log_cmd read_spef -corner fast $::env(NCS_ECO_SPEF_FAST)
@@ -75,6 +76,7 @@ foreach net [$block getNets] {
         dict set connected [$net getName] [net_pins $net]
     }
 }
+log_cmd global_route -start_incremental
 
 # late port registers
 # No repair moves a clock pin. A port register whose clock comes more than
@@ -86,27 +88,6 @@ foreach net [$block getNets] {
 # branch up to 60 ps late at sign-off.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set port_cells [ncs_port_registers]
-
-# The reset ports have budgets too, so sign-off counts the synchronizers'
-# first stages among the port registers (run 15's ECO left the core one
-# 67 ps late), while the tree's hooks leave them out.
-foreach port_name {rst_n axil_rst_n} {
-    set nets [list [[$block findBTerm $port_name] getNet]]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[ncs_is_register $inst]} {
-                dict set port_cells [$inst getName] $inst
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-}
-
 lassign [::clock_arrival::measure clk] name pins means
 set mean [dict get $means slow]
 set late {}
@@ -293,11 +274,6 @@ dict for {leaf_name leaf} $leaves {
         $leaf_input connect [[$chosen findITerm Y] getNet]
     }
     incr leaf_moves
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            dict set pins_moved [[$iterm getInst] getName] 1
-        }
-    }
     puts [format "eco: %s, port registers %.1f to %.1f ps, input %.1f ps, now on %s at %.1f ps, %.1f um away%s" \
         $leaf_name [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {($input_arrival - $mean) * 1e12}] \
         [$chosen getName] [expr {([ncs_pin_arrival $chosen Y] - $mean) * 1e12}] [expr {$best / double($dbu)}] \
@@ -306,193 +282,38 @@ dict for {leaf_name leaf} $leaves {
 puts "eco: $leaf_moves leaf buffers moved on the clock tree, $repeaters repeaters added"
 incr moved $leaf_moves
 
-# core reset synchronizer
-# Its last stage starts a one-cycle path to every register of the domain,
-# through the lanes' wide load enables. The tree builder put it on a deep
-# leaf of the port-register branch, about 100 ps after the mean, and after
-# run 15's ECO its paths into lane 2 missed setup by 20 ps with 122 ps of
-# skew against them. It is hung on the nearest tree buffer that leads the
-# mean by 60 to 120 ps. Its own input from the first stage then gains
-# hold, and the repair below sees the reset paths' new hold.
-set sync ""
-foreach inst [$block getInsts] {
-    if {[regexp {^u_core_reset_sync/stage\\?\[1\\?\]} [$inst getName]]} {
-        set sync $inst
-    }
-}
-if {$sync eq ""} {
-    error "eco: no last stage of the core reset synchronizer"
-}
-set sync_offset [expr {[ncs_pin_arrival $sync CLK] - $mean}]
-lassign [$sync getLocation] x y
-set chosen ""
-set best [expr {150 * $dbu}]
-foreach buffer [ncs_tree_buffers [ncs_tree_root [$sync findITerm CLK]]] {
-    if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
-        continue
-    }
-    set lead [expr {$mean - $arrival}]
-    if {$lead < 60e-12 || $lead > 120e-12} {
-        continue
-    }
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance <= $best} {
-        set best $distance
-        set chosen $buffer
-    }
-}
-if {$chosen eq ""} {
-    puts [format "eco: %s %.1f ps from the mean, no tree buffer within reach" [$sync getName] [expr {$sync_offset * 1e12}]]
-} else {
-    set clock_pin [$sync findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$chosen findITerm Y] getNet]
-    dict set pins_moved [$sync getName] 1
-    incr moved
-    puts [format "eco: %s %.1f ps from the mean, now on %s at %.1f ps, %.1f um away" [$sync getName] \
-        [expr {$sync_offset * 1e12}] [$chosen getName] [expr {([ncs_pin_arrival $chosen Y] - $mean) * 1e12}] \
-        [expr {$best / double($dbu)}]]
-}
-
-# registers on trunk nets
-# A register hung straight on a net of the tree that also feeds tree
-# buffers sits at the end of a long branch of that net. Run 16 gave 88.5 ps
-# of clock slew at TT on such a register (lane_enable[2], 100 um from the
-# net's nearest other pin). Such a register gets a leaf buffer of its own,
-# placed beside the net's pin nearest to it. Its new net has no SPEF entry
-# and is timed on its global route below.
-set trunk_leaves 0
-foreach inst [$block getInsts] {
-    if {![ncs_is_register $inst]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set clock_net [$clock_pin getNet]
-    set feeds_buffer 0
-    foreach iterm [$clock_net getITerms] {
-        set other [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$other getMaster] getName]] && [[$other findITerm Y] getNet] ne "NULL"} {
-            set feeds_buffer 1
+# A clock pin moved under the SPEF leaves the estimator inconsistent
+# (EST-0104 in repair), so the parasitics are read again.
+if {$moved > 0} {
+    log_cmd estimate_parasitics -placement
+    log_cmd read_spef -corner slow $::env(NCS_ECO_SPEF_SLOW)
+    log_cmd read_spef -corner fast $::env(NCS_ECO_SPEF_FAST)
+    report_eco_timing moved
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set over 0
+    set latest 0.0
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set offset [expr {[dict get $corners slow] - $mean}]
+        if {[dict exists $port_cells [$inst getName]]} {
+            set latest [expr {max($latest, abs($offset))}]
+            if {abs($offset) > 40e-12} {
+                incr over
+            }
         }
     }
-    if {!$feeds_buffer} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set nearest ""
-    set best [expr {1000 * $dbu}]
-    foreach iterm [$clock_net getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $inst || ![string match BUF* [[$other getMaster] getName]]} {
-            continue
-        }
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $other
-        }
-    }
-    if {$nearest eq "" || $best <= 40 * $dbu} {
-        continue
-    }
-    set leaf [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] trunk_leaf_$trunk_leaves]
-    $leaf setLocation {*}[$nearest getLocation]
-    $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block trunk_leaf_net_$trunk_leaves]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $clock_net
-    [$leaf findITerm Y] connect $leaf_net
-    $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    incr trunk_leaves
-    incr moved
-    puts [format "eco: %s on trunk net %s, %.1f um from its nearest buffer %s, now on a leaf buffer of its own" \
-        [$inst getName] [$clock_net getName] [expr {$best / double($dbu)}] [$nearest getName]]
+    puts [format "eco: port registers after the moves, %d more than 40 ps from the mean, worst %.1f ps" $over [expr {$latest * 1e12}]]
 }
-puts "eco: $trunk_leaves registers on trunk nets given a leaf buffer"
-
-# wires out
-# On the routed database the incremental route stopped twice with DRT-1231,
-# about 25 minutes in, on scan-enable pins of flops that the ECO had not
-# touched, and each retry met another such pin. Every signal wire is
-# therefore taken out, and eco_route.tcl routes the whole block again on
-# new guides. It runs in a session of its own, since this one holds both
-# corners' extraction and timing, and the router beside them needed about
-# 29 GB of swap on run 15. The wires go before the global route, whose
-# routes on a net that kept its wires did not reach every pin, and repair
-# stopped on them (RSZ-0074).
-set rewired 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
-puts "eco: wires of $rewired nets taken out"
-
-# global-route parasitics
-# On run 17's ECO the placement estimate put the slew of a new 115-load net
-# at 138 ps, and the route gave 349 ps and a setup miss of 21 ps there,
-# while the estimate on its global route gave that path's routed slack
-# within 1 ps. Over the changed nets and the nets of 60 or more pins of
-# that database, routed slew came to 1.00 and 1.31 times the placement
-# estimate at the median (1.44 and 2.14 at the 99th percentile), and to
-# 0.95 and 1.05 times the global route's (1.15 and 1.32). So the moved
-# clock nets are routed now, and repair reads global-route parasitics
-# under the SPEF, as the flow does after its own global route. Every net is
-# routed, since the base's guides gave routes that did not reach every pin.
-# The estimate on global routes keeps the nets that the moves invalidated
-# on its list, and repair then stops with EST-0104, so a placement
-# estimate, which clears that list, goes first.
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-log_cmd estimate_parasitics -placement
-log_cmd estimate_parasitics -global_routing
-log_cmd read_spef -corner slow $::env(NCS_ECO_SPEF_SLOW)
-log_cmd read_spef -corner fast $::env(NCS_ECO_SPEF_FAST)
-
-# A moved clock pin keeps its net's old SPEF entry, in which it has no
-# wire, so its register looks earlier than it is. On run 15 the hold of
-# such port registers lost up to 17 ps to the new route, against about
-# 5 ps elsewhere, so their hold repair gets 15 ps more uncertainty.
-set moved_clock_pins {}
-dict for {name flag} $pins_moved {
-    lappend moved_clock_pins [sta::find_pin "$name/CLK"]
-}
-if {[llength $moved_clock_pins]} {
-    set_clock_uncertainty -hold 23 $moved_clock_pins
-}
-puts "eco: [llength $moved_clock_pins] registers with a moved clock get 23 ps of hold uncertainty"
-report_eco_timing moved
-lassign [::clock_arrival::measure clk] name pins means
-set mean [dict get $means slow]
-set over 0
-set latest 0.0
-dict for {pin corners} $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set offset [expr {[dict get $corners slow] - $mean}]
-    if {[dict exists $port_cells [$inst getName]]} {
-        set latest [expr {max($latest, abs($offset))}]
-        if {abs($offset) > 40e-12} {
-            incr over
-        }
-    }
-}
-puts [format "eco: port registers after the moves, %d more than 40 ps from the mean, worst %.1f ps" $over [expr {$latest * 1e12}]]
 
 # repair
-# The margins cover the nets that repair changes, which are timed on their
-# global routes until they are routed in detail. Every other net keeps the
-# sign-off extraction, derates included. The slew margin is the 99th
-# percentile above (routed slew up to 1.15 times the global route's).
-log_cmd repair_design -slew_margin 15 -cap_margin 5
+# The margins cover the nets that repair changes, which are timed on
+# placement estimates until they are routed. Every other net keeps the
+# sign-off extraction, derates included.
+log_cmd repair_design -slew_margin 5 -cap_margin 5
 
 # wide routed nets
-# repair_design buffers by Steiner trees, and a few wide nets behind a
+# repair_design buffers by Steiner estimates, and a few wide nets behind a
 # BUFx24 still break the slew limit on their routed wires (86 loads, 358 ps
 # at the far ones). Their failing loads go behind a buffer of their own,
 # placed at the loads' centre.
@@ -557,7 +378,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-log_cmd global_route -start_incremental
 log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -593,5 +413,68 @@ puts [format "eco: %d cells added, %d resized; %d nets changed" $added $resized 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_grt.sdc
+if {[env_var_equals NCS_ECO_STOP grt]} {
+    log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+    exit
+}
+
+# detailed route
+# On the routed database the incremental route stopped twice with DRT-1231,
+# about 25 minutes in, on scan-enable pins of flops that the ECO had not
+# touched, and each retry met another such pin. Every signal wire is
+# therefore taken out and the whole block is routed again on its guides,
+# the changed nets on their new ones. The retry on a named pin stays as a
+# fallback.
+set rewired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: wires of $rewired nets taken out"
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set route_log $::env(LOG_DIR)/6_eco_route.log
+set attempts 0
+while 1 {
+    utl::teeFileBegin $route_log
+    set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        break
+    }
+    set log [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 5} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        if {[string match PIN/* $pin]} {
+            set net [[$block findBTerm [string range $pin 4 end]] getNet]
+        } else {
+            set net [[$block findITerm $pin] getNet]
+        }
+        if {[$net getWire] ne "NULL"} {
+            puts "eco: no access to $pin, routing [$net getName] again"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# antennas
+if {[repair_antennas]} {
+    log_cmd detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# fill
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# result
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

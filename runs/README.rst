@@ -51,6 +51,9 @@ run record                     stage reached    WNS       TNS       hold    over
 17  17_eco_trial.rst          ECO, detailed    -20.6 ps  -0.168 ns -22.3   0        0     trial ECO ``eco16`` on run
                                route                                ps (FF)                15; scratch STA on the
                                                                                            flow's SPEF
+18  18_eco_groute.rst        ECO, detailed    -21.5 ps  -0.513 ns -15.1   0        0     trial ECO ``eco18`` on run
+                               route                                ps (FF)                15, repair on global-route
+                                                                                           parasitics; scratch STA
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

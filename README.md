@@ -20,15 +20,16 @@ at 67.1 ps, 53 over 50 ps), the slew of one clock pin, the slew of 13 to
 21 data pins (up to 340 ps against 320 ps), the cell count and the
 short-block rate remain open, each in `signoff/pending`.
 
-A trial of the next timing ECO (`flow/eco.tcl` of commit c71f468, variant
-`eco16`, [runs/17_eco_trial.rst](runs/17_eco_trial.rst)) hung the core
-reset synchronizer's last stage on an early tree buffer, and the reset
-paths then met setup. On the flow's extraction it was no better as a whole
-(setup -20.6 ps on lane 1's decoder, hold -22.3 ps at FF on the reset's
-first stage, 53 data pins over the slew limit at FF), so the signed
-database stays that of run 16. The ECO of the
-current commit also counts the reset ports' registers among the port
-registers, and has not been routed.
+Two later ECOs were routed as trials on the same base and read by a
+scratch timing session, and neither was better as a whole. The ECO of
+commit c71f468 (run 17, [runs/17_eco_trial.rst](runs/17_eco_trial.rst))
+gave setup -20.6 ps and hold -22.3 ps at FF. The ECO of commit f83f80c
+(run 18, [runs/18_eco_groute.rst](runs/18_eco_groute.rst)) repaired on
+global-route parasitics and gave setup -21.5 ps on 98 endpoints, hold
+-15.1 ps at FF and 73 port registers over 50 ps. In each of the four
+ECOs routed so far (runs 14 to 18), the worst setup slack fell by 46 to
+60 ps from the ECO's own timer to the new detailed route of every net. `flow/eco.tcl` is therefore that of commit
+a019ef8, which made the signed database, so `make signoff` rebuilds it.
 
 ## Targets
 
@@ -94,8 +95,11 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the model's tests, `signoff run signoff/ncs.toml --only
-lock,design,bench,goals,coverage,mutants`, the flow to global placement, `signoff run --early` on the
-placed database and the floorplan rules. The flow alone:
+lock,design,bench,goals,coverage,mutants` beside the flow to global
+placement, then `signoff run --early` on the placed database and the
+floorplan rules. It took 1,753 s from an empty checkout on a loaded
+15-core machine, of which global placement took 17.5 minutes, so it misses
+the 20-minute aim. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
     make place         # floorplan, grid, scan swap, placement
