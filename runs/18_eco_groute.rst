@@ -148,6 +148,18 @@ the base (``u_regs/present_bytes[25]`` 369.2 to 401.8 ps), below tree
 buffers that took moved leaves. The ECO times those buffers' nets on the
 base's SPEF, in which the moved pins have no wire.
 
+Over the 9,454 register inputs with less than 80 ps of setup slack on the
+base, the scratch session read this change of slack from the base to each
+ECO database (the repair's gains included):
+
+=============== ============ ============ ======= ===========
+database        1st pctile   5th pctile   median  worst
+=============== ============ ============ ======= ===========
+run 16          -24.3 ps     -18.8 ps     +29.3   -39.6 ps
+run 17          -16.5 ps     -2.7 ps      +29.8   -54.0 ps
+this run        -38.7 ps     -17.0 ps     +26.6   -61.5 ps
+=============== ============ ============ ======= ===========
+
 So the global-route estimate does catch the wide nets that repair makes,
 but two things cost more than it gained. A new global route of every net
 moves unchanged nets' routes further from the base's extraction than a new
