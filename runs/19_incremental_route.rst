@@ -40,6 +40,30 @@ a scan-enable pin of a flop that the ECO had not changed, as in run 13:
 
 The flop lies 2.8 um from a resized cell. The retry took out the wire of
 the flop's scan-enable net (36 pins) and started again from the first
-attempt's partial routes. It passed the point of the first failure and
-ended its first iteration with 9,286 violations after 30 minutes, against
-93,631 for the full new route of run 18, and went on into the second.
+attempt's partial routes. It passed the point of the first failure, and
+the violations fell as in a normal route, but its third iteration stopped
+on another flop's scan-in pin, about 100 minutes after the route began:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9286.
+   [INFO DRT-0199]   Number of violations = 3799.
+   [ERROR DRT-1231] Pin u_ingest/u_input/spare_data\[94\]$_DFFE_PP_/SI does not have access point
+
+The full new route of run 18 had 93,631 and 10,864 violations after its
+first two iterations. The third attempt started from the first iteration
+again and was stopped 10 minutes in, since it could not end and be timed
+within the session. No database was written.
+
+What follows from it
+--------------------
+
+The router's incremental mode gets past a pin without access on a retry,
+but a retry starts again from the first iteration (about 30 minutes each
+here), and a new such pin can come in a later iteration. Both pins were
+scan pins (``SE``, ``SI``) of flops that the ECO did not change, in rows
+with changed cells. The incremental route stays the next step for the ECO,
+with the wires of such nets taken out before the route (run 13 took out
+only scan-enable nets within 1 um of a changed cell, which did not cover
+the first pin here) and enough of the session left for two or three
+retries. Timing was not read, since the route did not end.

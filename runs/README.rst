@@ -45,15 +45,18 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            on the flow's SPEF
 15  15_new_build.rst           ECO, detailed    -19.9 ps  -0.220 ns -9.1 ps 0        0     583 cells added; scratch
                                route                                (FF)                   STA on the flow's SPEF
-16  16_signoff.rst            sign-off         -19.9 ps  -0.220 ns -9.1 ps 0        0     53.60%, 262,411 cells; RTL
+16  16_signoff.rst             sign-off         -19.9 ps  -0.220 ns -9.1 ps 0        0     53.60%, 262,411 cells; RTL
                                (run 15's ECO)                       (FF)                   comparison passes; VDD drop
                                                                                            2.60%; 21 slew misses (FF)
-17  17_eco_trial.rst          ECO, detailed    -20.6 ps  -0.168 ns -22.3   0        0     trial ECO ``eco16`` on run
+17  17_eco_trial.rst           ECO, detailed    -20.6 ps  -0.168 ns -22.3   0        0     trial ECO ``eco16`` on run
                                route                                ps (FF)                15; scratch STA on the
                                                                                            flow's SPEF
-18  18_eco_groute.rst        ECO, detailed    -21.5 ps  -0.513 ns -15.1   0        0     trial ECO ``eco18`` on run
+18  18_eco_groute.rst          ECO, detailed    -21.5 ps  -0.513 ns -15.1   0        0     trial ECO ``eco18`` on run
                                route                                ps (FF)                15, repair on global-route
                                                                                            parasitics; scratch STA
+19  19_incremental_route.rst   ECO, detailed    n/a       n/a       n/a     0        3,799 route of changed nets only;
+                               route (stopped)                                             DRT-1231 in the third
+                                                                                           iteration, stopped
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

@@ -30,6 +30,11 @@ global-route parasitics and gave setup -21.5 ps on 98 endpoints, hold
 ECOs routed so far (runs 14 to 18), the worst setup slack fell by 46 to
 60 ps from the ECO's own timer to the new detailed route of every net. `flow/eco.tcl` is therefore that of commit
 a019ef8, which made the signed database, so `make signoff` rebuilds it.
+A route of only the nets that this ECO changes (run 19,
+[runs/19_incremental_route.rst](runs/19_incremental_route.rst)) got past
+the router's DRT-1231 on a retry and fell from 9,286 to 3,799 violations,
+then met the error again on another flop's scan pin and was stopped
+unfinished.
 
 ## Targets
 
