@@ -164,19 +164,19 @@ figure. Beside it:
   which is part of the repository. With twelve iterations allowed, the
   route of run 12 reached no violation in its eighth, in 2 h 29 min.
 - Setup and hold misses with extracted parasitics go to the timing ECO,
-  `make eco` (`flow/eco.tcl`, then `flow/eco_route.tcl` in a session of
-  its own), which `make signoff` runs after `make finish` and whose
-  database sign-off reads. Its incremental route stopped twice on run 12's
+  `make eco` (`flow/eco.tcl`), which `make signoff` runs after `make
+  finish` and whose database sign-off reads. Its incremental route stopped twice on run 12's
   database with DRT-1231, a pin without an access point, on flops that it
   had not touched (runs/13_timing_eco.rst), so the ECO takes out every
   signal wire and routes the whole block again on its guides (about two
   hours, clean on runs 14, 15 and 17). That new route moves near-critical
   paths by up to about 50 ps against the ECO's timer: on run 15 it read
   +27.0 ps after repair and sign-off -19.9 ps, and on the trial of run 17
-  +28.7 and -20.6 ps, each time on a different path. Hold at FF moved the
-  same way on port registers whose clocks the ECO had moved or whose leaf
-  wire the route changed. A route of only the changed nets is the next
-  step.
+  +28.7 and -20.6 ps, and on run 18 +24.3 and -21.5 ps, each time on a
+  different path. Hold at FF moved the same way on port registers whose
+  clocks the ECO had moved or whose leaf wire the route changed. A route
+  of only the changed nets is the next step; on run 19 it met DRT-1231
+  twice and each retry began again from the first iteration.
 - On run 14 the ECO moved two port registers 108 and 116 um onto one tree
   buffer, and that branch came late at sign-off (hold, port skew up to
   111.2 ps, clock slew 191.6 ps at TT), because a net whose pins it changes
