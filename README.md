@@ -102,8 +102,8 @@ The test command, which CI runs on every landing:
 It runs the model's tests, `signoff run signoff/ncs.toml --only
 lock,design,bench,goals,coverage,mutants` beside the flow to global
 placement, then `signoff run --early` on the placed database and the
-floorplan rules. It took 1,753 s from an empty checkout on a loaded
-15-core machine, of which global placement took 17.5 minutes, so it misses
+floorplan rules. It took 1,634 s from an empty checkout on this
+15-core machine, of which global placement took 16.3 minutes, so it misses
 the 20-minute aim. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
