@@ -45,7 +45,7 @@ Read path slack
 
 The read path runs from the macro's read clock through its 218 ps access,
 the bank select and the wire to the read data register. On the final
-database of the threshold ECO of run 20 (``make rebank_slack``:
+database of the buffer ECO of run 23 (``make rebank_slack``:
 SS, the flow's extracted SPEF, the functional SDC with propagated clocks,
 the macros derated by 10%), the worst read path of each macro has this
 slack:
@@ -57,18 +57,19 @@ macro                                  slack at SS  worst endpoint
 ``u_data_buffer/u_bank1_slice0/u_ram`` 664.8 ps     ``u_data_buffer/read_data[49]``
 ``u_data_buffer/u_bank0_slice1/u_ram`` 696.5 ps     ``u_data_buffer/read_data[106]``
 ``u_data_buffer/u_bank1_slice1/u_ram`` 703.3 ps     ``u_data_buffer/read_data[115]``
-``u_data_buffer/u_bank0_slice2/u_ram`` 708.0 ps     ``u_data_buffer/read_data[189]``
-``u_data_buffer/u_bank1_slice2/u_ram`` 729.0 ps     ``u_data_buffer/read_data[190]``
+``u_data_buffer/u_bank0_slice2/u_ram`` 707.7 ps     ``u_data_buffer/read_data[189]``
+``u_data_buffer/u_bank1_slice2/u_ram`` 728.7 ps     ``u_data_buffer/read_data[190]``
 ``u_data_buffer/u_bank0_slice3/u_ram`` 675.5 ps     ``u_data_buffer/read_data[255]``
-``u_data_buffer/u_bank1_slice3/u_ram`` 711.5 ps     ``u_data_buffer/read_data[255]``
-``u_side_buffer/u_bank0_slice0/u_ram`` 550.3 ps     ``u_side_buffer/read_data[4]``
-``u_side_buffer/u_bank1_slice0/u_ram`` 589.3 ps     ``u_side_buffer/read_data[4]``
+``u_data_buffer/u_bank1_slice3/u_ram`` 711.4 ps     ``u_data_buffer/read_data[255]``
+``u_side_buffer/u_bank0_slice0/u_ram`` 550.6 ps     ``u_side_buffer/read_data[4]``
+``u_side_buffer/u_bank1_slice0/u_ram`` 589.6 ps     ``u_side_buffer/read_data[4]``
 ``u_side_buffer/u_bank0_slice1/u_ram`` 549.4 ps     ``u_side_buffer/read_data[127]``
 ``u_side_buffer/u_bank1_slice1/u_ram`` 516.7 ps     ``u_side_buffer/read_data[124]``
 ====================================== ============ ================================
 
-The worst read path has 516.7 ps of slack (516.8 ps on the timing ECO's
-database that run 16 signed, 482.0 ps on run 14). Every
+The worst read path has 516.7 ps of slack (516.7 ps on the threshold ECO's
+database of run 20, 516.8 ps on the timing ECO's database that run 16
+signed, 482.0 ps on run 14). Every
 figure is an estimate, because the macros have typical views only, which
 the constraints derate by 10%. On run 12's base database the slack was 476.3 to 727.0 ps, and on run
 11's final database 487.4 to 783.8 ps.

@@ -71,14 +71,20 @@ run record                     stage reached    WNS       TNS       hold    over
 22  22_wire_eco_trial.rst      ECO, detailed    +10.4 ps  0         +2.4 ps n/a      0     7 buffers on run 20, 14 nets
                                route                                (FF)                   routed; no slew miss, clock
                                                                                            pin 29.8 ps at TT; scratch STA
+23  23_wire_eco_signoff.rst    ECO, detailed    +10.1 ps  0         +0.4 ps 0        0     7 buffers on run 21, 14 nets
+                               route                                (FF)                   routed; ECO's own timer,
+                                                                                           three corners
+23  23_wire_eco_signoff.rst    sign-off         +9.9 ps   0         +2.4 ps 0        0     53.60%, 262,418 cells; port
+                               (buffer ECO)                         (FF)                   skew 49.2 ps, 0 over; no
+                                                                                           slew miss; VDD drop 2.60%
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run 12,
-instances coloured by module, and ``layout.png`` the routed database of
-run 15's timing ECO. The detailed-route row of run 12 is the ECO
+instances coloured by module, and ``layout.png`` the final database of
+run 23 (the buffer ECO). The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
 sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of
 the sign-off rows counts the violations of sign-off's routing check.

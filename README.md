@@ -8,71 +8,62 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![routed database of run 15 after its timing ECO, signal wires on M2 to M7; the threshold ECO of run 20 moved no wire](runs/layout.png)
+![final database of run 23 after the timing, threshold and buffer ECOs, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**. The whole `signoff` run was last made on
-the threshold ECO's database ([runs/20_threshold_eco.rst](runs/20_threshold_eco.rst)),
-in both modes at every corner. Setup and hold pass at every corner (setup
-+8.7 ps at SS, hold +2.4 ps at FF), as do LVS, DRC, routing, the grid, IR drop,
-power, placement, crossings, equivalence, the register comparison with the
-RTL, the gate-level bench, the bench, coverage and mutants. Open in
-`signoff/pending`: port skew (253 of 1,261 port registers over 50 ps, the
-latest 68.3 ps), the slew of one clock pin (88.5 ps at TT), the slew of
-one data net at TT and FF (up to 337.8 ps against 320 ps), the cell count
-and the short-block rate.
+The design is **not signed off**. The whole `signoff` run was last made by
+`make signoff` on the buffer ECO's database
+([runs/23_wire_eco_signoff.rst](runs/23_wire_eco_signoff.rst)), in both
+modes at every corner. Every timing, clock and electrical item passes:
+setup +9.9 ps at SS, hold +2.4 ps at FF, port registers within 49.2 ps of
+their mean, no clock pin over 46.0 ps and no data pin over the slew limit.
+LVS, DRC, routing, the grid, IR drop, power, placement, crossings,
+equivalence, the register comparison with the RTL, the gate-level bench,
+the bench, coverage and mutants pass too, and so do the project's own
+checks. Two misses remain in `signoff/pending`, both in the frozen RTL:
+the cell count and the short-block rate. That run's verdict was FAIL only
+because three pending rows had no miss left under them, and those rows
+are removed.
 
-The threshold ECO (`make eco_vt`, `flow/eco_vt.tcl`) changes cells only
-to their SLVT, LVT or RVT twins, which have the same layout, so no wire
-moves and the timer's figures hold at sign-off. Every ECO before it
-repaired timing and routed again, and the new route moved near-critical
-paths by up to about 50 ps against its timer (runs 14 to 19). On run 20
-its hold passes also swapped 119 buffers of the clock tree, which took
-the port registers apart. The ECO of this commit keeps to the data path
-([runs/21_data_path_eco.rst](runs/21_data_path_eco.rst)):
-a scratch timing session that gives sign-off's own figures read setup
-+10.1 ps at SS, hold +2.4 ps at FF and every port register within 46.1 ps
-of the mean. `make signoff` now follows it with `make eco_wire`, which
-buffers the slow data net and the far clock pin and routes only the new
-nets ([runs/22_wire_eco_trial.rst](runs/22_wire_eco_trial.rst), tried on
-run 20's database). Sign-off has not run on either.
+After the timing ECO (`make eco`), the threshold ECO (`make eco_vt`,
+`flow/eco_vt.tcl`) changes cells only to their SLVT, LVT or RVT twins on
+the data path, which have the same layout, so no wire moves and the
+timer's figures hold at sign-off. The buffer ECO (`make eco_wire`,
+`flow/eco_wire.tcl`) then buffers the nets whose loads come near the slew
+limit and the one far clock pin, and routes only the new nets.
 
 ## Targets
 
 Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
-run 11 was built with the flow of commit 975debe, run 12 with the flow of
-commit 4de4d02, and run 14 is the ECO of commit 33b8846 on run 12's
-database. All were judged by `signoff` 1.6d. Run 15 was built with the
-flow of commit 36f71fe and its ECO is that of commit a019ef8; run 16 is the
-sign-off of that ECO database by `make signoff` at commit 98c1990. Run 20
-is the threshold ECO of commit 2e550a8 on that database and its sign-off,
-and run 21 the threshold ECO of this commit, read only by a scratch timing
-session.
+runs 11 to 16 are described in their records. Run 20 is the threshold ECO
+of commit 2e550a8 and its sign-off. Run 23 is `make signoff` at commit
+6960402: the timing ECO of run 15, the threshold ECO of run 21, the buffer
+ECO, the sign-off by `signoff` 1.6d and the own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | sign-off of the threshold ECO: setup +8.7 ps at SS, hold +4.8 ps at SS, +2.7 ps at TT and +2.4 ps at FF, both modes: met; run 21's ECO in the scratch session: setup +10.1 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF | 20, 21, 16 |
+| core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
-| size | about 50,000 placed cells | 259,000 synthesized (237,401 logic cells against a bar of 150,000); 262,411 cells placed in the final database: **open** | 20 |
+| size | about 50,000 placed cells | 259,000 synthesized (237,401 logic cells against a bar of 150,000); 262,418 cells placed in the final database: **open** | 23 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
-| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database (run 14: 53.65%) | 20 |
-| SLVT share | at most 35% of cells | 17.02% on the final database (run 15: 17.03%) | 20 |
-| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.7 to 729.0 ps of slack at SS on the signed database (estimate, typical macro views) | 20 |
-| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 20 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 20 |
-| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 20 |
-| final netlist against the RTL | every register's next state | pass on the threshold ECO's database (41,956 of 42,222 next states proved, 266 compare points on 20,000 random cycles, 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 20 |
-| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 | 12 |
-| detailed route | no violation | the timing ECO's route of every net: no router violation; sign-off's routing check passes | 20 |
-| DRC (the platform's deck) | nothing beyond a stock block's classes | pass | 20 |
-| LVS (metal traced to the cells' pins) | no short or open | pass, no short (run 11 had 17) | 20 |
-| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 20 |
-| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 20 |
-| idle power | at most 15% of full load (standard cells) | 7.27%: 8.090 mW idle against 111.270 mW on the workload (TT, final netlist with the flow's SPEF) | 20 |
-| static IR drop | 3% per rail | sign-off: 2.60% (18.2 mV), fed at the M9 pins (run 11: VDD 3.11%) | 20 |
-| clock tree | port skew 50 ps, clock slew 60 ps | sign-off of the threshold ECO: port registers up to 68.3 ps from their mean at SS, 253 of 1,261 over, after its hold passes swapped tree buffers; run 21's ECO in the scratch session: 46.1 ps at SS, none over at any corner; one clock pin at 88.5 ps at TT (`lane_enable[2]`, on a repeater net) in both: **open** | 20, 21 |
-| data slew | Liberty's limit (320 ps) | none at SS, 4 pins over at TT and 20 at FF, worst 337.8 ps at FF, all on one net of lane 1's range queue (run 16: 13, 13 and 21 pins): **open** | 20 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the threshold ECO's database of run 20, Liberty at SS and FF, each in a session of its own | 20 |
+| core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database | 23 |
+| SLVT share | at most 35% of cells | 17.05% on the final database (run 20: 17.02%) | 23 |
+| read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.7 to 728.7 ps of slack at SS on the final database (estimate, typical macro views) | 23 |
+| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 23 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 23 |
+| equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 23 |
+| final netlist against the RTL | every register's next state | pass on the buffer ECO's database (41,956 of 42,222 next states proved, 266 compare points on 20,000 random cycles, 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 23 |
+| routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 (own floorplan rules and sign-off's routing check) | 23 |
+| detailed route | no violation | the buffer ECO's route of its 14 nets: no router violation, no antenna violation; sign-off's routing check passes (0 opens, 0 shorts) | 23 |
+| DRC (the platform's deck) | nothing beyond a stock block's classes | pass (the deck ran on 206 of 1,026 windows) | 23 |
+| LVS (metal traced to the cells' pins) | no short or open | pass, no short or open (run 11 had 17 shorts) | 23 |
+| scan | 16 chains, every flop | 16 chains, 41,876 flops, shift simulation of the final netlist passes | 23 |
+| unknowns after reset | none on control outputs | 0 after each reset (Icarus, final netlist) | 23 |
+| idle power | at most 15% of full load (standard cells) | 7.28%: 8.107 mW idle against 111.335 mW on the workload (TT, final netlist with the flow's SPEF); sign-off's total on the workload 217.2 mW | 23 |
+| static IR drop | 3% per rail | sign-off: VDD 2.60% (18.2 mV), VSS 2.36%, fed at the M9 pins (run 11: VDD 3.11%) | 23 |
+| clock tree | port skew 50 ps, clock slew 60 ps | sign-off of the buffer ECO: port registers within 49.2 ps of their mean at SS (39.4 ps at TT, 34.1 ps at FF), none over; `axil_clk` 4.8 ps; worst clock pin 46.0 ps at TT: met (run 20: 68.3 ps, 253 of 1,261 over; 88.5 ps at TT) | 23 |
+| data slew | Liberty's limit (320 ps) | no pin over at any corner, worst 311.4 ps at SS (run 20: 4 pins over at TT and 20 at FF, 337.8 ps) | 23 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the buffer ECO's database of run 23, Liberty at SS and FF, each in a session of its own | 23 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
@@ -178,17 +169,15 @@ figure. Beside it:
   ECO's timer (runs 14 to 18). The misses that it leaves go to the
   threshold ECO (`make eco_vt`), which moves no wire. Its timer loads the
   three corners in one session, and there it shows no slew miss of the
-  typical and fast corners (4 and 20 pins at sign-off) and printed a setup
-  WNS of -1097.9 ps on run 21 that no endpoint carries; the sessions with
-  one corner, which match sign-off, are the reference.
-- One net of lane 1's range queue (78 loads) misses the slew limit at TT
-  and FF, and `lane_enable[2]` hangs 112 um from its clock driver. Both
-  need a buffer and a new route. `make eco_wire` (`flow/eco_wire.tcl`)
-  adds seven buffers and routes only their 14 nets. On run 20's database
-  it routed clean without DRT-1231, and the scratch session read no slew
-  miss at any corner, 29.8 ps on that clock pin at TT and timing still met
-  ([runs/22_wire_eco_trial.rst](runs/22_wire_eco_trial.rst)). It has not
-  run on run 21's database and has not been signed off.
+  typical and fast corners and printed a setup WNS of -1097.9 ps on run 21
+  that no endpoint carries; the sessions with one corner, which match
+  sign-off, are the reference.
+- The buffer ECO (`make eco_wire`) routes only the nets of its seven new
+  cells. It met no DRT-1231 on runs 22 and 23, but an incremental route of
+  some thousand nets did (run 19), so it is kept to a few nets.
+- The port skew meets its limit by 0.8 ps at SS (49.2 ps, on the clock
+  pin of `lane_enable[2]`, which the buffer ECO buffered halfway for its
+  slew).
 - On run 14 the ECO moved two port registers 108 and 116 um onto one tree
   buffer, and that branch came late at sign-off (hold, port skew up to
   111.2 ps, clock slew 191.6 ps at TT), because a net whose pins it changes
@@ -204,9 +193,9 @@ figure. Beside it:
   runs up to 120 um from one repeater in the west, and they need a branch of
   their own before the tree is built. Until then the threshold ECO swaps
   the leaf and parent buffers of late port registers to SLVT, which left
-  none over 50 ps in the scratch session of run 21.
+  none over 50 ps at sign-off (run 23).
 - The register comparison with the RTL (`rtl`) passes on the ECO
-  databases of runs 16 and 20, but it failed on the routed and tree
+  databases of runs 16, 20 and 23, but it failed on the routed and tree
   databases of runs 12 to 15. On run 15's tree stage it passed after every
   hook up to `port_clock.tcl` and failed after the timing repair, although
   the netlists before and after that repair differ only in buffers, and
@@ -219,15 +208,12 @@ figure. Beside it:
   follow a full block closely stop the input. The design review's stripe
   (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
-- `make signoff` has not run from start to end as one command. Its
+- `make signoff` has not run from a clean checkout as one command. Its
   stages together take about 12 hours (route 1 h 53 min, timing ECO about
-  2 h 40 min, threshold ECO about 30 min, buffer ECO about 1 h 30 min,
-  sign-off about 3 h 10 min),
-  longer than one working session on this machine. Run 20's sign-off ran
-  its steps one by one on the stages that were already built. The
-  threshold ECO of the current commit differs from run 20's, and its
-  database (run 21) is built; the next `make signoff` runs the buffer ECO
-  on it before the sign-off.
+  2 h 40 min, threshold ECO about 30 min, buffer ECO 1 h 16 min, sign-off
+  2 h 44 min to 3 h 10 min), longer than one working session on this
+  machine. Run 23 was one `make signoff` that kept the stages up to the
+  threshold ECO, which were built from the same inputs, and ran the rest.
 - Two mutants survive: the output clock gate's enable held on, and the
   side writer's `busy` term held off (runs/05_bench_quality.rst). A
   recorder of every output port, every cycle, in all twelve bench runs from
