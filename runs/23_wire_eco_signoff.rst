@@ -101,3 +101,9 @@ new pending file, on the same database, gave:
 .. code-block:: text
 
    PASS  electrical   13 of 13 items passed, 2544 s
+   PASS  clocks       16 of 16 items passed, 5972 s
+   SIGNOFF PARTIAL ncs (not signed off): 2 passed; not run: lock, design, bench, ...
+
+With the pending file of this commit, the only open items of a whole run
+would be the cell count and the short-block rate. That whole run has not
+been made.
