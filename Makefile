@@ -108,9 +108,10 @@ $(WIRE_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.odb
 	cp $(WIRE_RESULTS)/6_1_fill.sdc $(WIRE_RESULTS)/6_final.sdc
 
 # hand-off views of the final database, or of VIEWS_VARIANT's, in
-# build/views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
-# SDC. Each Liberty view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow corner's clock-to-output.
+# build/views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, and
+# the SDC of each mode at each corner. Each Liberty view is written in a
+# session of its own, because with both corners loaded the fast view takes
+# the slow corner's clock-to-output.
 VIEWS         = $(CURDIR)/build/views
 VIEWS_VARIANT ?= $(WIRE_VARIANT)
 VIEWS_RESULTS  = $(WORK_HOME)/results/asap7/ncs/$(VIEWS_VARIANT)
@@ -121,9 +122,14 @@ views:
 			RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/ncs.gds
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) CORNERS=$$corner NCS_MODE=$$mode NCS_VIEWS=$(VIEWS) run \
+				RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+		done; \
+	done
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/ncs.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/ncs.spef
-	cp $(VIEWS_RESULTS)/6_final.sdc $(VIEWS)/ncs.sdc
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'

@@ -12,18 +12,28 @@ Views
 ``make views`` writes the hand-off views of the final database to
 ``build/views``:
 
-================= ==============================================================
-file              contents
-================= ==============================================================
-``ncs.gds``       layout, standard cells merged; the SRAM macros are black boxes
-                  with their LEF pins, as the kit gives no layout for them
-``ncs.lef``       abstract: outline, pins, obstructions on M1 to M9
-``ncs_slow.lib``  timing model at SS (0.63 V, 100 C)
-``ncs_fast.lib``  timing model at FF
-``ncs.v``         final netlist, physical-only cells removed
-``ncs.spef``      extraction of the final database
-``ncs.sdc``       the constraints as the flow wrote them on the final database
-================= ==============================================================
+======================= ========================================================
+file                    contents
+======================= ========================================================
+``ncs.gds``             layout, standard cells merged; the SRAM macros are black
+                        boxes with their LEF pins, as the kit gives no layout
+                        for them
+``ncs.lef``             abstract: outline, pins, obstructions on M1 to M9
+``ncs_slow.lib``        timing model at SS (0.63 V, 100 C)
+``ncs_fast.lib``        timing model at FF
+``ncs.v``               final netlist, physical-only cells removed
+``ncs.spef``            extraction of the final database
+``ncs_func_slow.sdc``   functional constraints at SS
+``ncs_func_fast.sdc``   functional constraints at FF
+``ncs_shift_slow.sdc``  scan shift constraints at SS
+``ncs_shift_fast.sdc``  scan shift constraints at FF
+======================= ========================================================
+
+The constraints are those of each mode as sign-off reads them. Each file
+is written by ``write_sdc`` from a session that reads the mode's SDC on
+the final database with its extraction at one corner, so the port
+budgets' reference pins (the register nearest the mean clock arrival at
+that corner) are named as pins.
 
 Each timing model is written in a session that loads its corner alone,
 because with both corners loaded the fast model took the slow corner's
@@ -50,9 +60,13 @@ Clocks and resets
 from the chip's divider with its rising edges on rising edges of ``clk`` at
 the block's pins, because every path between the two clocks is timed as a
 single-cycle path of 1.0 ns. The block balances the two trees to each
-other at its own registers, so the top must deliver the two edges with no
-skew of its own between the pins, or include that skew in its timing of
-the block. The port budgets count from the mean clock arrival at the port
+other at its own registers. Its paths between the two clocks (the command
+toggle into the ``clk`` domain, and the status and counters out to
+``s_axil_rdata``) are timed with 50 ps of skew between the pins on top of
+the clocks' own uncertainty, either way, for setup and for hold. The top
+must therefore deliver ``axil_clk`` within 50 ps of ``clk`` at the pins.
+The timing models hold only port arcs, so these paths are not seen at the
+top. The port budgets count from the mean clock arrival at the port
 registers, with the outside shares of the specification: 400 ps each way on
 the input stream, 500 ps on the output stream and 1.0 ns on the register
 port.
