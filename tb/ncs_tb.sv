@@ -2,7 +2,6 @@
 
 module ncs_tb;
 
-  localparam int LANES = 3;
   localparam int NO_EDGE = 32'h3fffffff;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -16,8 +15,11 @@ module ncs_tb;
   localparam logic [11:0] LENGTH_ADDRESS = 12'h020;
   localparam logic [11:0] DATA_ADDRESS = 12'h024;
 
-  localparam logic [31:0] ID_VALUE = 32'h4e430301;
-  localparam logic [31:0] CONFIG_RESET = 32'h00000003;
+  // lane count from the ID register, read after the power-on reset
+  int lanes = 3;
+  int expected_lanes = 0;
+  logic [31:0] id_value = 32'h4e430301;
+  logic [31:0] config_reset = 32'h00000003;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -48,6 +50,7 @@ module ncs_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", expected_lanes));
     void'($value$plusargs("period_ns=%f", period_ns));
     skew_ns = period_ns / 5.0;
     clocks_running = 1;
@@ -423,7 +426,7 @@ module ncs_tb;
         return;
       end
       if (slot_done[chunk_slot]) begin
-        fail($sformatf("%s: chunk after the final chunk", stream_name(sink_stripe, chunk_slot)));
+        fail($sformatf("%s: chunk after the final chunk%s", stream_name(sink_stripe, chunk_slot), missing_streams()));
         return;
       end
       chunk_open = 1;
@@ -648,7 +651,7 @@ module ncs_tb;
 
   // register port
   bit port_busy = 0;
-  logic [31:0] config_model = CONFIG_RESET;
+  logic [31:0] config_model = 32'h00000003;
 
   // commands since the last axil_rst_n, which give the toggles' values
   int clear_errors_sent = 0;
@@ -671,7 +674,7 @@ module ncs_tb;
     logic [11:0] column;
     depth = old[2:0];
     column = old[27:16];
-    if (strobe[0] && data[2:0] != 3'd0 && int'(data[2:0]) <= LANES) begin
+    if (strobe[0] && data[2:0] != 3'd0 && int'(data[2:0]) <= lanes) begin
       depth = data[2:0];
     end
     if (strobe[2]) begin
@@ -869,7 +872,7 @@ module ncs_tb;
     int latency;
     axil_read(CONFIG_ADDRESS, data, response, latency);
     check(latency <= 4, $sformatf("first read after axil_rst_n accepted after %0d edges", latency));
-    check(response == OKAY && data == CONFIG_RESET,
+    check(response == OKAY && data == config_reset,
           $sformatf("CONFIG reads %08h (response %0d) after axil_rst_n", data, response));
   endtask
 
@@ -909,7 +912,7 @@ module ncs_tb;
     idle_cycles(8);
     axil_rst_n = 1;
     control_rise = axil_cycle;
-    config_model = CONFIG_RESET;
+    config_model = config_reset;
     clear_errors_sent = 0;
     clear_counters_sent = 0;
     s_axil_bready = 1;
@@ -934,7 +937,7 @@ module ncs_tb;
     axil_rst_n = 1;
     core_rise = cycle;
     control_rise = axil_cycle;
-    config_model = CONFIG_RESET;
+    config_model = config_reset;
     clear_errors_sent = 0;
     clear_counters_sent = 0;
     s_axil_bready = 1;
@@ -948,6 +951,20 @@ module ncs_tb;
     join_none
   endtask
 
+  // CONFIG resets to the deepest stripe that the lanes take
+  task automatic learn_lanes();
+    logic [31:0] id;
+    read_register(ID_ADDRESS, id);
+    lanes = int'(id[15:8]);
+    check(id[31:16] == 16'h4e43 && id[7:0] == 8'h01 && lanes >= 2 && lanes <= 4,
+          $sformatf("ID reads %08h", id));
+    check(expected_lanes == 0 || lanes == expected_lanes,
+          $sformatf("ID gives %0d lanes, the run asks for %0d", lanes, expected_lanes));
+    id_value = id;
+    config_reset = lanes;
+    config_model = config_reset;
+  endtask
+
   task automatic power_on_reset();
     rst_n = 0;
     axil_rst_n = 0;
@@ -959,6 +976,7 @@ module ncs_tb;
     core_rise = cycle;
     control_rise = axil_cycle;
     idle_cycles(4);
+    learn_lanes();
   endtask
 
   // vector runs
@@ -1112,6 +1130,37 @@ module ncs_tb;
     end
   endtask
 
+  task automatic run_timed(input string name, output int beats, output int cycles);
+    beats_accepted = 0;
+    stall_cycles = 0;
+    first_stall_line = -1;
+    run_vectors(name);
+    beats = beats_accepted;
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    $display("NOTE %s: %0d beats accepted in %0d cycles", name, beats, cycles);
+  endtask
+
+  // Literal PRESENT groups against long runs, ten stripes of the same shape.
+  // The long runs hold one beat a cycle across the stripe ends, so the
+  // literal groups may take no more cycles than they do.
+  task automatic run_literal_rate();
+    string names[2] = '{"present_runs", "literal_present"};
+    int beats[2];
+    int cycles[2];
+    foreach (names[n]) begin
+      run_timed(names[n], beats[n], cycles[n]);
+    end
+    $display("FIGURE literal_beats_per_cycle %0d.%03d", beats[1] / cycles[1], (beats[1] % cycles[1]) * 1000 / cycles[1]);
+    check(beats[0] == beats[1], "literal and long-run cases differ in beats");
+    check(cycles[0] <= beats[0] + 10,
+          $sformatf("long PRESENT runs: %0d beats took %0d cycles, more than one lost cycle a stripe",
+                    beats[0], cycles[0]));
+    check(cycles[1] <= cycles[0],
+          $sformatf("literal PRESENT bytes: %0d beats took %0d cycles (%0d.%03d a cycle), long runs took %0d",
+                    beats[1], cycles[1], beats[1] / cycles[1], (beats[1] % cycles[1]) * 1000 / cycles[1],
+                    cycles[0]));
+  endtask
+
   // short blocks behind full ones
   task automatic run_short_blocks();
     beats_accepted = 0;
@@ -1143,8 +1192,8 @@ module ncs_tb;
     idle_cycles(2000);
     $display("FIGURE idle_end_ns %0d", $time);
     check(s_axis_tready_q, "s_axis_tready low while idle");
-    expect_register(ID_ADDRESS, ID_VALUE, "idle");
-    expect_register(CONFIG_ADDRESS, CONFIG_RESET, "idle");
+    expect_register(ID_ADDRESS, id_value, "idle");
+    expect_register(CONFIG_ADDRESS, config_reset, "idle");
     expect_register(STATUS_ADDRESS, 0, "idle");
     expect_register(ERRORS_ADDRESS, 0, "idle");
     expect_register(COMMAND_ADDRESS, 0, "idle");
@@ -1211,6 +1260,69 @@ module ncs_tb;
     check(value == config_model, $sformatf("CONFIG reads %08h after rst_n, expected %08h", value, config_model));
   endtask
 
+  // A write of both clears, a read of STRIPES or both, first seen on the edge
+  // before axil_rst_n falls and withdrawn with it, as a master must. Neither
+  // may be answered or act.
+  task automatic withdrawn_transfers(input bit write, input bit read);
+    logic [11:0] addresses[3] = '{ERRORS_ADDRESS, STRIPES_ADDRESS, BEATS_ADDRESS};
+    logic [31:0] earlier[3];
+    logic [31:0] later[3];
+    string what;
+
+    if (write && read) begin
+      what = "write and read withdrawn at axil_rst_n";
+    end else if (write) begin
+      what = "write withdrawn at axil_rst_n";
+    end else begin
+      what = "read withdrawn at axil_rst_n";
+    end
+    send_beat_at(0, TAG_BAD, '0);
+    send_end_beat();
+    idle_cycles(40);
+    foreach (addresses[n]) begin
+      read_register(addresses[n], earlier[n]);
+    end
+    check(earlier[0] == BAD_TAG && earlier[1] > 0,
+          $sformatf("%s: ERRORS %02h and STRIPES %0d before", what, earlier[0], earlier[1]));
+
+    acquire_port();
+    wait_axil();
+    s_axil_awaddr = COMMAND_ADDRESS;
+    s_axil_wdata = 32'h3;
+    s_axil_wstrb = 4'hf;
+    s_axil_araddr = STRIPES_ADDRESS;
+    s_axil_awvalid = write;
+    s_axil_wvalid = write;
+    s_axil_arvalid = read;
+    wait_axil();
+    axil_rst_n = 0;
+    control_fall = axil_cycle;
+    control_rise = NO_EDGE;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    for (int n = 1; n <= 16; n++) begin
+      wait_axil();
+      if (n == 4) begin
+        axil_rst_n = 1;
+        control_rise = axil_cycle;
+      end
+      check(!(s_axil_bvalid_q || s_axil_rvalid_q),
+            $sformatf("%s: %s on edge %0d after the valids were first seen", what,
+                      s_axil_bvalid_q ? "bvalid" : "rvalid", n));
+    end
+    config_model = config_reset;
+    clear_errors_sent = 0;
+    clear_counters_sent = 0;
+    release_port();
+
+    idle_cycles(20);
+    foreach (addresses[n]) begin
+      read_register(addresses[n], later[n]);
+    end
+    check(later == earlier, $sformatf("%s: ERRORS, STRIPES and BEATS read %p after it, %p before", what, later, earlier));
+  endtask
+
   task automatic run_resets();
     run_vectors("resets");
 
@@ -1230,6 +1342,10 @@ module ncs_tb;
     junk_then_core_reset(1, 0);
     junk_then_core_reset(1, 1);
     junk_then_core_reset(0, 1);
+    drain();
+    for (int variant = 1; variant <= 3; variant++) begin
+      withdrawn_transfers(variant[0], variant[1]);
+    end
     drain();
   endtask
 
@@ -1262,7 +1378,7 @@ module ncs_tb;
   endtask
 
   task automatic check_reset_values(input string what);
-    check_read(ID_ADDRESS, ID_VALUE, OKAY, what);
+    check_read(ID_ADDRESS, id_value, OKAY, what);
     check_read(CONFIG_ADDRESS, config_model, OKAY, what);
     check_read(STATUS_ADDRESS, 0, OKAY, what);
     check_read(ERRORS_ADDRESS, 0, OKAY, what);
@@ -1288,7 +1404,7 @@ module ncs_tb;
                                   BEATS_ADDRESS, PRESENT_ADDRESS, LENGTH_ADDRESS, DATA_ADDRESS};
     foreach (addresses[n]) begin
       check_write(addresses[n], 32'hffffffff, 4'hf, OKAY, "read-only register");
-      check_read(addresses[n], addresses[n] == ID_ADDRESS ? ID_VALUE : 32'h0, OKAY, "read-only register");
+      check_read(addresses[n], addresses[n] == ID_ADDRESS ? id_value : 32'h0, OKAY, "read-only register");
     end
     check_write(COMMAND_ADDRESS, 32'h0, 4'hf, OKAY, "COMMAND");
     check_read(COMMAND_ADDRESS, 0, OKAY, "COMMAND");
@@ -1300,9 +1416,9 @@ module ncs_tb;
       for (int trial = 0; trial < 3; trial++) begin
         data = $urandom;
         case (trial)
-          0: data[2:0] = 3'($urandom_range(LANES, 1));
+          0: data[2:0] = 3'($urandom_range(lanes, 1));
           1: data[2:0] = 3'd0;
-          default: data[2:0] = 3'($urandom_range(7, LANES + 1));
+          default: data[2:0] = 3'($urandom_range(7, lanes + 1));
         endcase
         check_write(CONFIG_ADDRESS, data, 4'(strobe), OKAY, $sformatf("CONFIG strobe %b", 4'(strobe)));
         check_read(CONFIG_ADDRESS, config_model, OKAY,
@@ -1319,7 +1435,7 @@ module ncs_tb;
     int read_edge;
     int waited;
     old = config_model;
-    data = {4'b0, 12'($urandom), 13'b0, 3'($urandom_range(LANES, 1))};
+    data = {4'b0, 12'($urandom), 13'b0, 3'($urandom_range(lanes, 1))};
     acquire_port();
     align(phase);
     s_axil_awaddr = CONFIG_ADDRESS;
@@ -1425,7 +1541,7 @@ module ncs_tb;
     end while (!s_axil_arready_q);
     s_axil_arvalid = 0;
     repeat (4) wait_axil();
-    check(s_axil_rvalid_q && s_axil_rdata_q == ID_VALUE, "rvalid or rdata wrong while rready is held low");
+    check(s_axil_rvalid_q && s_axil_rdata_q == id_value, "rvalid or rdata wrong while rready is held low");
     s_axil_araddr = CONFIG_ADDRESS;
     s_axil_arvalid = 1;
     repeat (6) begin
@@ -1553,6 +1669,79 @@ module ncs_tb;
     clear(2'b01);
     idle_cycles(20);
     expect_register(ERRORS_ADDRESS, 0, "after clear errors");
+  endtask
+
+  // A discarded stripe's end beat, with one STATUS read placed from six
+  // cycles before its acceptance to six after. Both bits describe the same
+  // beat, so a read may see 3 or 0 and nothing between.
+  task automatic sweep_status_at_end();
+    logic [31:0] value;
+    logic [31:0] results[13];
+    bit seen[13];
+    int end_cycle;
+    int read_cycle;
+    int offset;
+    int waited;
+
+    write_config(1, 12'h0c0);
+    foreach (seen[n]) begin
+      seen[n] = 0;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 10; delay < 26; delay++) begin
+        send_beat_at(phase, TAG_BAD, '0);
+        fork
+          begin
+            idle_cycles(20);
+            expect_empty_stripe(config_model);
+            send_beat(TAG_END, 0, 32'hffffffff, '0);
+            stop_source();
+            end_cycle = last_beat_cycle;
+          end
+          begin
+            idle_cycles(delay);
+            acquire_port();
+            s_axil_araddr = STATUS_ADDRESS;
+            s_axil_arvalid = 1;
+            waited = 0;
+            do begin
+              wait_axil();
+              waited = waited + 1;
+              check(waited < 64, "STATUS read not accepted");
+            end while (!s_axil_arready_q);
+            read_cycle = cycle;
+            s_axil_arvalid = 0;
+            do begin
+              wait_axil();
+              waited = waited + 1;
+              check(waited < 64, "no response to the STATUS read");
+            end while (!s_axil_rvalid_q);
+            value = s_axil_rdata_q;
+            release_port();
+          end
+        join
+        offset = read_cycle - end_cycle;
+        check(value == 32'h3 || value == 32'h0,
+              $sformatf("STATUS reads %0h from a read accepted on cycle %0d, the end beat on cycle %0d",
+                        value, read_cycle, end_cycle));
+        if (offset >= -6 && offset <= 6) begin
+          if (seen[offset + 6]) begin
+            check(results[offset + 6] == value,
+                  $sformatf("STATUS %0d cycles after the end beat reads %0h and %0h", offset,
+                            results[offset + 6], value));
+          end
+          seen[offset + 6] = 1;
+          results[offset + 6] = value;
+        end
+        idle_cycles(20);
+      end
+    end
+    foreach (seen[n]) begin
+      check(seen[n], $sformatf("no STATUS read %0d cycles from the end beat", n - 6));
+      check(n == 0 || results[n] <= results[n - 1], $sformatf("STATUS around the end beat reads %p", results));
+    end
+    check(results[0] == 32'h3 && results[12] == 32'h0, $sformatf("STATUS around the end beat reads %p", results));
+    $display("NOTE STATUS from six cycles before the end beat to six after: %p", results);
   endtask
 
   // The clear acts some cycles after its write, so a single event is swept
@@ -1686,10 +1875,14 @@ module ncs_tb;
     sweep_clear(1, 1);
     sweep_clear(0, 0);
     sweep_clear(1, 0);
+    sweep_status_at_end();
     drain();
     test_resets_and_commands();
     drain();
   endtask
+
+  // PRESENT and LENGTH streams longer than one chunk
+  string long_streams[2] = '{"long_lengths", "long_present"};
 
   // watchdog
   initial begin
@@ -1716,17 +1909,22 @@ module ncs_tb;
       "dense_nulls": begin
         run_vectors("dense_nulls");
         check_full_rate("dense_beats_per_cycle");
+        run_literal_rate();
       end
       "core_reset": run_vectors("core_reset");
       "control_reset": run_vectors("control_reset");
       "resets": run_resets();
       "registers": run_registers();
       "malformed": run_vectors("malformed");
+      "long_lengths", "long_present": run_vectors(test_name);
       "slow_output": run_slow_output();
       "rle": begin
         run_vectors("rle");
         run_vectors("window_flags");
         run_short_blocks();
+        foreach (long_streams[n]) begin
+          run_vectors(long_streams[n]);
+        end
         // these stripes end on an order fault, which stays set in ERRORS, so they go last
         run_vectors("wide_lengths");
       end
