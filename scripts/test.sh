@@ -40,6 +40,7 @@ step "flow to global placement" make place_gp
 wait $bench
 step "signoff lock, design, bench, goals, coverage, mutants" \
     bash -c 'cat build/test_bench.log; grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" build/test_bench.log'
+step "bench at four lanes" scripts/four_lanes.sh
 step "early sign-off on the placed database" signoff_step build/test_early.log --early $results/3_3_place_gp.odb --out build/signoff/test_early
 step "floorplan and scan rules" make floorplan_rules
 
