@@ -58,15 +58,15 @@ Register port
 -------------
 
 The register port is an AXI4-Lite slave in the ``axil_clk`` domain, with
-12-bit byte addresses and 32-bit data. It holds at most one write and one
-read at a time:
+12-bit byte addresses and 32-bit data. Address bits 1:0 are ignored. The port
+holds at most one write and one read at a time:
 
 * A write is accepted on the edge after both ``awvalid`` and ``wvalid`` are
   seen high with no write response pending. ``awready`` and ``wready`` are
-  high together for that one cycle. ``bvalid`` follows on the next edge and
-  stays high until ``bready``.
+  high together for that one cycle. ``bvalid`` rises on the accepting edge
+  and stays high until ``bready``.
 * A read is accepted on the edge after ``arvalid`` is seen high with no read
-  response pending. ``rvalid`` follows on the next edge with the data and
+  response pending. ``rvalid`` rises on the accepting edge with the data and
   stays high until ``rready``.
 * A byte lane whose ``wstrb`` bit is low keeps its value.
 * A read accepted on the same edge as a write to the same address returns
@@ -80,8 +80,8 @@ Registers
 ======= =========== ====== ============= ================================================
 offset  name        access reset         fields
 ======= =========== ====== ============= ================================================
-0x000   ID          RO     0x4E430301    [15:8] lanes, [7:0] version
-0x004   CONFIG      RW     0x00000003    [2:0] depth, [27:16] column base
+0x000   ID          RO     0x4E43nn01    [15:8] lanes, [7:0] version
+0x004   CONFIG      RW     0x0000000n    [2:0] depth, [27:16] column base
 0x008   STATUS      RO     0             [0] stripe open, [1] discarding
 0x00C   ERRORS      RO     0             [0] bad_tag, [1] order, [2] offset, [3] count
 0x010   COMMAND     WO     reads 0       [0] clear errors, [1] clear counters
@@ -92,17 +92,24 @@ offset  name        access reset         fields
 0x024   DATA        RO     0             DATA bytes sent
 ======= =========== ====== ============= ================================================
 
-Fields not listed read 0 and ignore writes.
+Fields not listed read 0 and ignore writes. In the reset values ``nn`` and
+``n`` are the lane count, so ID resets to 0x4E430301 and CONFIG to 0x00000003
+at three lanes.
 
 CONFIG
   A write whose depth is 0 or above the lane count keeps the old depth and
-  still writes the column base. Each stripe copies both fields at its first
-  beat. A write that lands in the same ``clk`` cycle as a stripe's first beat
-  is taken by that stripe.
+  still writes the column base. Each stripe copies both fields as they stand
+  when its first beat is accepted. A write accepted on an earlier ``clk`` edge
+  is taken by that stripe, and one accepted on the same edge is not.
 
 STATUS
   ``stripe open`` is high from a stripe's first beat to its end beat.
-  ``discarding`` is high from a malformed beat to the stripe's end beat.
+  ``discarding`` is high from the beat that shows a fault to the stripe's
+  end beat. That beat is the bad beat itself for a bad tag, the block's first
+  validity beat for a block out of order, the beat that holds the offset for
+  an offset case, and the last body beat for a count case (the 65th beat for
+  a body over 512 entries). A stripe end that sets ``order`` closes the
+  stripe and does not raise ``discarding``.
 
 ERRORS
   Each bit is set by its case in the specification and stays set until a
@@ -110,15 +117,20 @@ ERRORS
   ``clk`` cycle, the bit is set.
 
 COMMAND
-  Writing 1 to a bit, with ``wstrb[0]`` high, issues the command once. A
+  Writing 1 to a bit, with ``wstrb[0]`` high, issues the command once. The
+  command acts on the second ``clk`` edge after its write is accepted, which
+  is the next ``axil_clk`` edge. A read accepted on that edge or earlier
+  returns the value from before the command, and a read accepted later, such
+  as any read issued after the write response, sees its effect. A
   clear of the counters and an increment in the same ``clk`` cycle leave the
   counter at zero. Neither reset issues a command.
 
 Counters
   STRIPES, BEATS, PRESENT, LENGTH and DATA count in the ``clk`` domain and
   wrap at 2^32. The byte counters add the ones of ``m_axis_tkeep`` on every
-  output beat that moves. A read returns the value at the ``axil_clk`` edge
-  that accepts it.
+  output beat that moves. A read includes the input beats and stripe ends
+  accepted two or more ``clk`` edges before the edge that accepts the read,
+  and the output bytes moved three or more ``clk`` edges before it.
 
 Reset outcomes
 --------------

@@ -121,8 +121,9 @@ bit          case
 ============ ==================================================================
 bad_tag      tag 0xA to 0xE, a list tag at or beyond the depth, or a beat that
              breaks the block's sections (a body without a whole validity
-             section, a third validity beat, ``tlast`` on a validity beat, a
-             body tag of another level or kind than its validity section)
+             section, a second validity beat of another level or kind, a
+             third validity beat, ``tlast`` on a validity beat, a body tag of
+             another level or kind than its validity section)
 order        a block out of depth-first order, a stripe end inside a block, or
              a stripe end while some ``R[k]`` is nonzero
 offset       an offset below the one before it in the same block, or a first
@@ -131,9 +132,11 @@ count        a child block whose entry count does not fit ``R[j-1]`` as above,
              or a body longer than 512 entries
 ============ ==================================================================
 
-A malformed block is dropped whole, and every later beat of the stripe is
+When an offset case and a count case fall in one beat, only ``offset`` is
+set. A malformed block is dropped whole, and every later beat of the stripe is
 accepted and dropped (STATUS.discarding) up to the stripe end, which still
-closes the stripe. The stripe's streams then hold exactly the blocks accepted
+closes the stripe. Beats dropped while discarding, the stripe end included,
+set no error bit. The stripe's streams then hold exactly the blocks accepted
 before the fault, and each stream still ends with its final chunk. A stripe
 end that comes while ``R[k]`` is nonzero sets ``order`` and closes the stripe
 the same way. Software discards a stripe during which an error bit was set.
@@ -315,7 +318,10 @@ and ``m_axis_tready`` always high, under these rate bounds:
 The rate holds while the output is no larger than the input, which is true of
 leaf data (64 output beats for 66 input beats at most) and of the encoded
 streams of ordinary columns. Input whose LENGTH values need wide DIRECT runs
-on every word can stall the input until the side buffer drains.
+on every word can stall the input until the side buffer drains. Every stripe
+also takes at least 13 cycles at depth 1 or 2 and 17 at depth 3, so a run of
+shorter stripes (the stripe end beat included) is taken below one beat a
+cycle.
 
 A level starts a block only when the block is whole, and it needs 64 cycles
 to read a full block. Behind a short block of the same level, the next block
