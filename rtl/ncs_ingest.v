@@ -68,16 +68,17 @@ module ncs_ingest #(
     // input port side
     wire input_take = s_axis_tvalid && s_axis_tready;
     wire input_end  = (s_axis_tuser == 4'hF);
-    wire input_first = input_take && !stripe_open;
+    reg  input_open;
+    wire input_first = input_take && !input_open;
 
     always @(posedge clk) begin
         if (reset) begin
-            stripe_open      <= 1'b0;
+            input_open       <= 1'b0;
             beat_event       <= 1'b0;
             stripe_end_event <= 1'b0;
         end else begin
             if (input_take) begin
-                stripe_open <= !input_end;
+                input_open <= !input_end;
             end
             beat_event       <= input_take;
             stripe_end_event <= input_take && input_end;
@@ -97,7 +98,7 @@ module ncs_ingest #(
         .reset     (reset),
         .in_valid  (s_axis_tvalid),
         .in_ready  (s_axis_tready),
-        .in_data   ({!stripe_open, config_depth, config_column, s_axis_tlast, s_axis_tuser,
+        .in_data   ({!input_open, config_depth, config_column, s_axis_tlast, s_axis_tuser,
                      s_axis_tkeep, s_axis_tdata}),
         .out_valid (entry_valid),
         .out_ready (entry_ready),
@@ -439,6 +440,16 @@ module ncs_ingest #(
         end else begin
             discarding  <= discarding_next;
             error_event <= {fault_count, fault_offset, fault_order, fault_tag};
+        end
+    end
+
+    // STATUS takes stripe open from this stage too, so that it never shows
+    // discarding without it
+    always @(posedge clk) begin
+        if (reset) begin
+            stripe_open <= 1'b0;
+        end else if (c_valid) begin
+            stripe_open <= !c_end;
         end
     end
 

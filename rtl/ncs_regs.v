@@ -86,8 +86,10 @@ module ncs_regs #(
     // the address is stable while valid is high, so it is decoded one edge ahead of the transfer
     wire write_seen = s_axil_awvalid && s_axil_wvalid && !write_ready && !s_axil_bvalid;
     wire read_seen  = s_axil_arvalid && !s_axil_arready && !s_axil_rvalid;
-    wire write_take = write_ready;
-    wire read_take  = s_axil_arready;
+    // a transfer is taken only on an edge with its valids high, since a
+    // master drops them as axil_rst_n falls, before the reset gets here
+    wire write_take = write_ready && s_axil_awvalid && s_axil_wvalid;
+    wire read_take  = s_axil_arready && s_axil_arvalid;
 
     wire write_address_hit = (s_axil_awaddr[11:6] == 6'd0) && (s_axil_awaddr[5:2] <= INDEX_DATA);
     wire read_address_hit  = (s_axil_araddr[11:6] == 6'd0) && (s_axil_araddr[5:2] <= INDEX_DATA);
