@@ -350,8 +350,10 @@ module ncs_tb;
   // output sink
   bit compare_armed = 0;
   int sink_stripe = 0;
-  int slot_received[8];
-  bit slot_done[8];
+  // a stripe of depth 4 has ten streams
+  localparam int STREAM_SLOTS = 10;
+  int slot_received[STREAM_SLOTS];
+  bit slot_done[STREAM_SLOTS];
   int streams_done = 0;
   bit chunk_open = 0;
   logic [15:0] chunk_dest = '0;
@@ -359,7 +361,7 @@ module ncs_tb;
   int chunk_slot = 0;
 
   task automatic sink_restart();
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
       slot_received[slot] = 0;
       slot_done[slot] = 0;
     end
