@@ -470,6 +470,7 @@ module ncs #(
     wire [127:0]          side_write_data;
     wire [STREAMS*8-1:0]  side_words_written;
     wire [STREAMS*8-1:0]  side_words_read;
+    wire [STREAMS-1:0]    side_bytes_pending;
     wire [STREAMS-1:0]    side_end_valid;
     wire [STREAMS-1:0]    side_end_ready;
     wire [STREAMS*32-1:0] side_end_words;
@@ -493,6 +494,7 @@ module ncs #(
         .buffer_data    (side_write_data),
         .words_written  (side_words_written),
         .words_read     (side_words_read),
+        .bytes_pending  (side_bytes_pending),
         .end_valid      (side_end_valid),
         .end_ready      (side_end_ready),
         .end_words      (side_end_words),
@@ -544,6 +546,7 @@ module ncs #(
         .side_data          (side_read_data),
         .side_words_written (side_words_written),
         .side_words_read    (side_words_read),
+        .side_bytes_pending (side_bytes_pending),
         .side_end_valid     (side_end_valid),
         .side_end_ready     (side_end_ready),
         .side_end_words     (side_end_words),

@@ -14,6 +14,7 @@ module ncs_packer #(
     input  wire [127:0]                 side_data,
     input  wire [(2*LANES+1)*8-1:0]     side_words_written,
     output wire [(2*LANES+1)*8-1:0]     side_words_read,
+    input  wire [2*LANES:0]             side_bytes_pending,
     input  wire [2*LANES:0]             side_end_valid,
     output wire [2*LANES:0]             side_end_ready,
     // only the low byte of a word count is used
@@ -84,6 +85,7 @@ module ncs_packer #(
 
     wire [STREAMS*8-1:0] written_all    = {data_words_written, side_words_written};
     wire [STREAMS-1:0]   end_valid_all  = {data_end_valid, side_end_valid};
+    wire [STREAMS-1:0]   pending_all    = {1'b0, side_bytes_pending};
     wire [STREAMS*8-1:0] end_words_low;
     wire [STREAMS*6-1:0] end_bytes_all;
 
@@ -152,15 +154,18 @@ module ncs_packer #(
             wire [7:0] available = written_all[8*p +: 8] - claimed;
             wire [7:0] remaining = end_words_low[8*p +: 8] - {chunks, 3'b000};
             wire       last_now  = end_valid_all[p] && (remaining <= 8'd8);
+            wire       full_now  = (available > 8'd8) || ((available == 8'd8) && pending_all[p]);
             wire [3:0] words     = flag_final[p] ? flag_remaining[4*p +: 4] : 4'd8;
 
             always @(posedge clk) begin
                 if (reset) begin
                     flag_ready[p] <= 1'b0;
                 end else begin
-                    // a ninth word shows that the chunk does not hold the padded
-                    // last word of a stream whose end record is still on its way
-                    flag_ready[p] <= active[p] && !finished && (last_now || (available > 8'd8));
+                    // a ninth word, or bytes that the writer still holds, show that
+                    // the chunk does not hold the padded last word of a stream whose
+                    // end record is still on its way. a region of one chunk never
+                    // holds a ninth word.
+                    flag_ready[p] <= active[p] && !finished && (last_now || full_now);
                 end
             end
 

@@ -16,6 +16,7 @@ module ncs_side_writer #(
 
     output wire [(2*LANES+1)*8-1:0]     words_written,
     input  wire [(2*LANES+1)*8-1:0]     words_read,
+    output wire [2*LANES:0]             bytes_pending,
 
     output wire [2*LANES:0]             end_valid,
     input  wire [2*LANES:0]             end_ready,
@@ -33,10 +34,12 @@ module ncs_side_writer #(
     reg  [STREAMS-1:0] offer;
     reg  [STREAMS-1:0] offer_mask;
     reg  [STREAMS-1:0] flush;
+    reg  [STREAMS-1:0] rest;
 
     wire [STREAMS-1:0] take   = in_valid & offer;
     wire [STREAMS-1:0] source = offer | flush;
     wire [STREAMS-1:0] candidate;
+    wire [STREAMS-1:0] standby;
     wire [STREAMS-1:0] spill;
     wire [STREAMS-1:0] writes;
     wire [STREAMS-1:0] busy;
@@ -102,29 +105,35 @@ module ncs_side_writer #(
         end
     end
 
-    // an end transfer that spills past a word leaves a rest. it is written in
-    // a flush cycle of its own, and no stream is offered for that cycle.
-
-    wire [STREAMS-1:0] flush_next = take & spill;
+    // an end transfer that spills past a word leaves a rest. the rest waits
+    // for a free word and takes its turn like a stream, and it is written in
+    // a flush cycle of its own, in which no stream is offered.
 
     // in_ready is the offer register and never depends on in_valid. a stream
     // taken this cycle is offered again in case it keeps sending, so that a
-    // lone stream gets every cycle.
+    // lone stream gets every cycle. while no stream is valid the offer stands,
+    // so that a transfer after a gap is taken in its first valid cycle.
 
     wire [STREAMS-1:0] offer_upper = candidate & offer_mask;
     wire [STREAMS-1:0] offer_pool  = (|offer_upper) ? offer_upper : candidate;
-    wire [STREAMS-1:0] offer_next  = (|flush_next) ? {STREAMS{1'b0}} : offer_pool & (~offer_pool + 1'b1);
+    wire [STREAMS-1:0] grant       = offer_pool & (~offer_pool + 1'b1);
+    wire [STREAMS-1:0] standing    = (|candidate) ? {STREAMS{1'b0}} : offer & standby;
+    wire [STREAMS-1:0] offer_next  = (grant & ~rest) | standing;
+    wire [STREAMS-1:0] flush_next  = grant & rest;
+    wire [STREAMS-1:0] rest_next   = (rest & ~grant) | (take & spill);
 
     always @(posedge clk) begin
         if (reset) begin
             offer      <= {STREAMS{1'b0}};
             offer_mask <= {STREAMS{1'b0}};
             flush      <= {STREAMS{1'b0}};
+            rest       <= {STREAMS{1'b0}};
         end else begin
             offer <= offer_next;
             flush <= flush_next;
-            if (|offer_next) begin
-                offer_mask <= ~((offer_next << 1) - 1'b1);
+            rest  <= rest_next;
+            if (|grant) begin
+                offer_mask <= ~((grant << 1) - 1'b1);
             end
         end
     end
@@ -158,14 +167,16 @@ module ncs_side_writer #(
             assign writes[s] = (take[s] && (sum[4] || last_word)) || flush[s];
 
             // a stream taken this cycle is offered again only with room for
-            // this word and two more, because its next transfer is not yet seen.
+            // this word and one more, because its next transfer is not yet seen.
+            // a spilled rest asks for its own word later.
 
             wire [7:0]   occupancy = written - words_read[8*s +: 8];
-            wire         room      = take[s] ? (occupancy <= REGION_WORDS - 3) :
-                                     spill[s] ? (occupancy <= REGION_WORDS - 2) :
-                                     (sum[4] || rest_word) ? (occupancy <= REGION_WORDS - 1) : 1'b1;
+            wire         word_room = (occupancy <= REGION_WORDS - 1);
+            wire         room      = take[s] ? (occupancy <= REGION_WORDS - 2) :
+                                     (sum[4] || rest_word) ? word_room : 1'b1;
 
-            assign candidate[s] = in_valid[s] && !ending_next && room;
+            assign candidate[s] = (in_valid[s] && !ending_next && room) || (rest[s] && word_room);
+            assign standby[s]   = !in_valid[s] && word_room;
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -206,6 +217,10 @@ module ncs_side_writer #(
 
             assign words_written[8*s +: 8] = written;
             assign busy[s]                 = (fill != 4'd0) || ending;
+
+            // bytes of this stripe past the written words, so the last word
+            // written is full and not the stream's last
+            assign bytes_pending[s] = (fill != 4'd0) || (in_valid[s] && !ending && (in_count[5*s +: 5] != 5'd0));
 
             // end record
 
