@@ -89,7 +89,7 @@ DR-13 serious   Root blocks of 512, 1, 1 and 1 entries with    The specification
                 written over it.
 DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring of 128 words a level with    ``rle`` (then eight root
                 block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an     blocks of the failing stripe):
-                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.771 beats a cycle, about 84
+                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.784 beats a cycle, about 78
                 511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead    stalled cycles a root block
                 one child, stops the input for 49 cycles at    of its unit. The bound is stated in the
                 every root block (about 0.85 beats a cycle).   specification, Throughput.
@@ -110,9 +110,9 @@ stripes of DR-13 and DR-14 (test cases ``window_flags`` and
 checks every output byte against the reference model. The floorplan check of
 DR-8 passes at three lanes.
 
-DR-14 stays open. Its stripe runs at 0.771 beats a cycle
+DR-14 stays open. Its stripe runs at 0.784 beats a cycle
 (``short_blocks_beats_per_cycle``), with the input held once at every root
-block for 82 to 86 cycles, 674 cycles over eight root blocks. The review's 49
+block, 626 cycles over eight root blocks. The review's 49
 cycles assumed that the compactor reads the full leaf block from its arrival.
 In this stripe each level can decide its block only from its parent's message
 for the last word, so the compactor starts later. The specification states no

@@ -116,6 +116,13 @@ ERRORS
   clear command or ``rst_n``. When a case and a clear fall in the same
   ``clk`` cycle, the bit is set.
 
+  STATUS and ERRORS trail the input port. While the ingest moves, a read
+  accepted four or more ``clk`` edges after a beat's acceptance gives that
+  beat's outcome in STATUS, and five or more in ERRORS. While the ingest is
+  stalled, up to three accepted beats (two in the input skid buffer and one
+  in the decode stage) wait ahead of the check, so both registers can trail
+  the port by three beats until the ingest moves again.
+
 COMMAND
   Writing 1 to a bit, with ``wstrb[0]`` high, issues the command once. The
   command acts on the second ``clk`` edge after its write is accepted, which

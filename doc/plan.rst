@@ -163,8 +163,9 @@ bits        field
 
 A chunk is a run of beats of one stream with ``tlast`` on its last beat.
 ``tkeep`` is all ones except on the last beat of a final chunk, where it holds
-the stream's remaining bytes as low ones, and may be zero for a stream that
-ends on a chunk boundary or holds no byte. A non-final chunk holds 256 bytes
+the stream's remaining bytes as low ones. A stream that ends on a chunk
+boundary ends with a full final chunk, so ``tkeep`` is zero only for a stream
+that holds no byte, whose final chunk is one beat. A non-final chunk holds 256 bytes
 of DATA (8 beats) or 128 bytes of PRESENT or LENGTH (4 beats). The final
 chunk holds the rest, one beat at least.
 
@@ -552,8 +553,11 @@ clock gate.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9f2b5d8, three lanes, with the shared windows of
-the design review's third round. Later RTL changes need a reason from a
-report, a review or a failing test, and are made as an ECO on the frozen
-design's database. The outline that 53% utilization gives at freeze is in
+The RTL was frozen at commit 9f2b5d8, three lanes, with the shared windows
+of the design review's third round. It has changed since only for faults
+shown by failing bench tests, at commit 657ab4d (side-buffer regions of one
+chunk, the side writer's offer, STATUS and the register port's acceptance),
+and that RTL is laid out as a new run from synthesis with the same flow and
+outline. Later RTL changes need a reason from a report, a review or a
+failing test. The outline that 53% utilization gives at freeze is in
 Floorplan.
