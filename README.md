@@ -8,21 +8,28 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![final database of run 23 after the timing, threshold and buffer ECOs, signal wires on M2 to M7](runs/layout.png)
+![final database of run 23 (RTL of commit 9f2b5d8) after the timing, threshold and buffer ECOs, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**. The whole `signoff` run was last made by
-`make signoff` on the buffer ECO's database
-([runs/23_wire_eco_signoff.rst](runs/23_wire_eco_signoff.rst)), in both
-modes at every corner. Every timing, clock and electrical item passes:
-setup +9.9 ps at SS, hold +2.4 ps at FF, port registers within 49.2 ps of
-their mean, no clock pin over 46.0 ps and no data pin over the slew limit.
-LVS, DRC, routing, the grid, IR drop, power, placement, crossings,
-equivalence, the register comparison with the RTL, the gate-level bench,
-the bench, coverage and mutants pass too, and so do the project's own
-checks. Two misses remain in `signoff/pending`, both in the frozen RTL:
-the cell count and the short-block rate. That run's verdict was FAIL only
-because three pending rows had no miss left under them, and those rows
-are removed.
+The design is **not signed off**, and the current RTL has no layout yet.
+The RTL changed at commit 657ab4d to mend four faults that new bench tests
+showed: a PRESENT or LENGTH stream over one chunk stopped the output at four
+lanes, literal PRESENT bytes held the input to 0.874 beats a cycle, STATUS
+could read discarding without stripe open, and the register port answered
+a transfer withdrawn as `axil_rst_n` fell. The bench passes 16 of 16 runs
+on this RTL, and 12 of 12 at four lanes. Its layout, run 24
+([runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst)), was started from
+synthesis with the flow and outline of run 23 and had reached STAGE_REACHED
+when this record was written. It has no routed database, views or sign-off
+yet.
+
+The figures below that name run 23 are from `make signoff` on the RTL of
+commit 9f2b5d8, in both modes at every corner, and do not describe the
+current RTL. On that RTL every timing, clock and electrical item passed
+(setup +9.9 ps at SS, hold +2.4 ps at FF, port registers within 49.2 ps of
+their mean), and so did LVS, DRC, routing, the grid, IR drop, power,
+placement, crossings, equivalence, the register comparison, the gate-level
+bench, coverage, mutants and the project's own checks. Two misses stand in
+`signoff/pending`: the cell count and the short-block rate.
 
 After the timing ECO (`make eco`), the threshold ECO (`make eco_vt`,
 `flow/eco_vt.tcl`) changes cells only to their SLVT, LVT or RVT twins on
@@ -33,8 +40,9 @@ limit and the one far clock pin, and routes only the new nets.
 
 ## Targets
 
-Figures name their run in [runs/](runs/README.rst). RTL of commit 9f2b5d8;
-runs 11 to 16 are described in their records. Run 20 is the threshold ECO
+Figures name their run in [runs/](runs/README.rst). Runs 11 to 23 are of
+the RTL of commit 9f2b5d8 and are described in their records. Run 24 is the
+RTL of commit 657ab4d: its bench, coverage and mutants, and its synthesis. Run 20 is the threshold ECO
 of commit 2e550a8 and its sign-off. Run 23 is `make signoff` at commit
 6960402: the timing ECO of run 15, the threshold ECO of run 21, the buffer
 ECO, the sign-off by `signoff` 1.6d and the own checks.
@@ -42,15 +50,15 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
-| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF | 11 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 0.771 on the short-block stripe of DR-14: **open** | 10, 11 |
-| size | about 50,000 placed cells | 259,000 synthesized (237,401 logic cells against a bar of 150,000); 262,418 cells placed in the final database: **open** | 23 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; paths between the clocks now carry 50 ps of pin skew either way, not yet timed on a layout | 11 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14: **open** | 24 |
+| size | about 50,000 placed cells | 259,640 synthesized (237,860 logic cells against a bar of 150,000): **open**; run 23: 262,418 cells in the final database | 24 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database | 23 |
 | SLVT share | at most 35% of cells | 17.05% on the final database (run 20: 17.02%) | 23 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.7 to 728.7 ps of slack at SS on the final database (estimate, typical macro views) | 23 |
-| bench runs | all pass | 16 of 16 on the RTL; 24 of 24 gate simulations on the synthesized and the final netlist | 23 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 23 |
+| bench runs | all pass | 16 of 16 on the RTL, and 12 of 12 at four lanes (`scripts/four_lanes.sh`); run 23: 24 of 24 gate simulations on the synthesized and the final netlist of the previous RTL | 24 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 24 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 23 |
 | final netlist against the RTL | every register's next state | pass on the buffer ECO's database (41,956 of 42,222 next states proved, 266 compare points on 20,000 random cycles, 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 23 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 (own floorplan rules and sign-off's routing check) | 23 |
@@ -63,15 +71,17 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | static IR drop | 3% per rail | sign-off: VDD 2.60% (18.2 mV), VSS 2.36%, fed at the M9 pins (run 11: VDD 3.11%) | 23 |
 | clock tree | port skew 50 ps, clock slew 60 ps | sign-off of the buffer ECO: port registers within 49.2 ps of their mean at SS (39.4 ps at TT, 34.1 ps at FF), none over; `axil_clk` 4.8 ps; worst clock pin 46.0 ps at TT: met (run 20: 68.3 ps, 253 of 1,261 over; 88.5 ps at TT) | 23 |
 | data slew | Liberty's limit (320 ps) | no pin over at any corner, worst 311.4 ps at SS (run 20: 4 pins over at TT and 20 at FF, 337.8 ps) | 23 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the buffer ECO's database of run 23, Liberty at SS and FF, each in a session of its own | 23 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the buffer ECO's database of run 23, Liberty at SS and FF, each in a session of its own; that SDC was the flow's, and `make views` now writes each mode's SDC at SS and FF, not yet run | 23 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f2b5d8 (`rtl/` unchanged since). After global
-placement its standard cells and taps take about 35,350 um2, and on the
+The RTL was frozen at commit 9f2b5d8 and changed since only at commits
+6bf171a and 657ab4d, for the four faults above, each shown by a bench test
+that fails on the frozen RTL. After global
+placement the frozen RTL's standard cells and taps take about 35,350 um2, and on the
 routed database of run 11 they took 37,306 um2. The floorplan rules hold the
 placed database to 53 +- 2% in CI, and `utilization` holds the final one to
 52 to 54%. Run 11's core, sized from the routed area, left the placed
@@ -95,10 +105,13 @@ The test command, which CI runs on every landing:
 
 It runs the model's tests, `signoff run signoff/ncs.toml --only
 lock,design,bench,goals,coverage,mutants` beside the flow to global
-placement, then `signoff run --early` on the placed database and the
-floorplan rules. It took 1,634 s from an empty checkout on this
-15-core machine, of which global placement took 16.3 minutes, so it misses
-the 20-minute aim. The flow alone:
+placement, then `signoff run --early` on the placed database, the
+floorplan rules, and the bench at four lanes (`scripts/four_lanes.sh`,
+Verilator on a build copy of the RTL with the top's `LANES` set to 4,
+since the sign-off bench runs the design at its default of three). CI's
+last run of it, before the four-lane step, took 2,105 s from an empty
+checkout, so it misses the 20-minute aim. Synthesis alone takes about 10
+minutes and the flow to global placement most of the rest. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
     make place         # floorplan, grid, scan swap, placement
@@ -206,7 +219,7 @@ figure. Beside it:
   netlist equal to the synthesized one.
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
-  (DR-14) runs at 0.771 beats a cycle in the bench's `rle` run, and the miss
+  (DR-14) runs at 0.784 beats a cycle in the bench's `rle` run, and the miss
   stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. Its
   stages together take about 12 hours (route 1 h 53 min, timing ECO about
@@ -214,6 +227,21 @@ figure. Beside it:
   2 h 44 min to 3 h 10 min), longer than one working session on this
   machine. Run 23 was one `make signoff` that kept the stages up to the
   threshold ECO, which were built from the same inputs, and ran the rest.
+  Run 24 is one `make signoff` from an empty build folder, stopped with the
+  session, so a later run goes on from its last finished stage if the build
+  folder is kept.
+- The four-lane bench (`scripts/four_lanes.sh`) sends no depth-4 stripe with
+  data, because the reference model and the vectors are built for three
+  lanes. Only the `registers` run's empty stripes reach depth 4 there.
+  `control_reset` and `resets` are left out at four lanes, as their vectors
+  take the three-lane CONFIG reset depth.
+- Weaknesses of the new tests: the literal-PRESENT rate is bounded by
+  stripes of the same shape with long validity runs in the same run, so a
+  loss under one cycle a stripe that hits both passes; LENGTH transfers
+  that come with gaps are not driven on their own; the STATUS sweep covers
+  the end of a discarded stripe and not the first beats of a stripe that
+  follows at once; a ready pulse with the valids low at `axil_rst_n` is not
+  judged, since AXI allows it.
 - Two mutants survive: the output clock gate's enable held on, and the
   side writer's `busy` term held off (runs/05_bench_quality.rst). A
   recorder of every output port, every cycle, in all twelve bench runs from
