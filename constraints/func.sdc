@@ -10,15 +10,6 @@ create_clock -name axil_clk -period 2000 [get_ports axil_clk]
 set_clock_uncertainty -setup 30 [get_clocks axil_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_clk]
 
-# between clk and axil_clk
-# The chip keeps axil_clk within 50 ps of clk at the block's pins, either
-# way, so paths between the two clocks carry that skew on top of each
-# clock's own uncertainty.
-set_clock_uncertainty -setup 80 -from [get_clocks clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -setup 80 -from [get_clocks axil_clk] -to [get_clocks clk]
-set_clock_uncertainty -hold 58 -from [get_clocks clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -hold 58 -from [get_clocks axil_clk] -to [get_clocks clk]
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
