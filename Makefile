@@ -37,7 +37,7 @@ STAGE_INPUTS = \
 	$(VT_RESULTS)/6_final.odb:flow/eco_vt.tcl,flow/slvt_limit.tcl,constraints/func.sdc \
 	$(WIRE_RESULTS)/6_final.odb:flow/eco_wire.tcl,constraints/func.sdc
 
-.PHONY: synth floorplan place place_gp cts grt route finish eco eco_vt eco_wire views floorplan_rules stale clean picture test report rebank_slack own_checks signoff
+.PHONY: synth floorplan place place_gp cts grt route finish eco eco_vt eco_wire views floorplan_rules stale clean picture test report rebank_slack skew_tolerance own_checks signoff
 
 synth floorplan place cts finish: stale
 	$(ORFS) $@
@@ -173,6 +173,14 @@ REBANK_RESULTS ?= $(WIRE_RESULTS)
 rebank_slack:
 	NCS_DB=$(REBANK_RESULTS)/$(REBANK_STAGE).odb NCS_SPEF=$(wildcard $(REBANK_RESULTS)/$(REBANK_STAGE).spef) \
 		openroad -no_init -no_splash -exit scripts/rebank_slack.tcl
+
+# skew between the clk and axil_clk pins that the block tolerates, from the
+# inter-clock slack of the final database at SS and FF
+skew_tolerance:
+	for corner in SS FF; do \
+		NCS_DB=$(WIRE_RESULTS)/6_final.odb NCS_SPEF=$(WIRE_RESULTS)/6_final.spef NCS_CORNER=$$corner \
+			openroad -no_init -no_splash -exit scripts/clock_skew_tolerance.tcl || exit 1; \
+	done
 
 # the project's own checks, on the final database unless STAGE is given
 own_checks:

@@ -60,13 +60,18 @@ Clocks and resets
 from the chip's divider with its rising edges on rising edges of ``clk`` at
 the block's pins, because every path between the two clocks is timed as a
 single-cycle path of 1.0 ns. The block balances the two trees to each
-other at its own registers. Its paths between the two clocks (the command
-toggle into the ``clk`` domain, and the status and counters out to
-``s_axil_rdata``) are timed with 50 ps of skew between the pins on top of
-the clocks' own uncertainty, either way, for setup and for hold. The top
-must therefore deliver ``axil_clk`` within 50 ps of ``clk`` at the pins.
-The timing models hold only port arcs, so these paths are not seen at the
-top. The port budgets count from the mean clock arrival at the port
+other at its own registers, and its constraints time the paths between the
+two clocks (the command toggle into the ``clk`` domain, the column base and
+depth into the input skid buffer, and the status and counters out to
+``s_axil_rdata``) with each clock's own uncertainty and no skew between the
+pins. These paths are not in the timing models, which hold only port arcs.
+The skew that the block tolerates between the pins, in each direction, is
+the least inter-clock setup and hold slack at SS and FF on the final
+database, as ``make skew_tolerance`` reports it (``axil_clk`` late takes
+from ``axil_clk`` to ``clk`` setup and ``clk`` to ``axil_clk`` hold, early
+from the other two). The top must deliver ``axil_clk`` within that window
+of ``clk``. It has not yet been measured on the layout of the current RTL.
+The port budgets count from the mean clock arrival at the port
 registers, with the outside shares of the specification: 400 ps each way on
 the input stream, 500 ps on the output stream and 1.0 ns on the register
 port.

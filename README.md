@@ -50,7 +50,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
-| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; paths between the clocks now carry 50 ps of pin skew either way, not yet timed on a layout | 11 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's layout | 11 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14: **open** | 24 |
 | size | about 50,000 placed cells | 259,640 synthesized (237,860 logic cells against a bar of 150,000): **open**; run 23: 262,418 cells in the final database | 24 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
@@ -131,6 +131,7 @@ minutes and the flow to global placement most of the rest. The flow alone:
     make floorplan_rules
     make picture       # placed and routed pictures
     make rebank_slack  # read-path slack of the rebanked macros
+    make skew_tolerance  # clk to axil_clk pin skew that the final database tolerates
 
 The whole sign-off, from a clean build to GDS, the timing ECO, the
 threshold ECO and the buffer ECO, the hand-off views, the `signoff` command in both modes at every corner (with
@@ -230,6 +231,12 @@ figure. Beside it:
   Run 24 is one `make signoff` from an empty build folder, stopped with the
   session, so a later run goes on from its last finished stage if the build
   folder is kept.
+- The skew between the `clk` and `axil_clk` pins that the block tolerates
+  is taken from the inter-clock slack of the final database, and the
+  current RTL has none yet. It is likely small for hold from `axil_clk` to
+  `clk`: with 50 ps of pin skew in the constraints, the tree stage's hold
+  repair of run 24 stalled at -66.6 ps on the column base's path into the
+  input skid buffer, so that constraint was taken out again.
 - The four-lane bench (`scripts/four_lanes.sh`) sends no depth-4 stripe with
   data, because the reference model and the vectors are built for three
   lanes. Only the `registers` run's empty stripes reach depth 4 there.
