@@ -77,13 +77,23 @@ run record                     stage reached    WNS       TNS       hold    over
 23  23_wire_eco_signoff.rst    sign-off         +9.9 ps   0         +2.4 ps 0        0     53.60%, 262,418 cells; port
                                (buffer ECO)                         (FF)                   skew 49.2 ps, 0 over; no
                                                                                            slew miss; VDD drop 2.60%
+24  24_repaired_rtl.rst        RTL bench        n/a       n/a       n/a     n/a      n/a   16 of 16, four lanes 12 of
+                                                                                           12; 0.784 beats/cycle (DR-14)
+24  24_repaired_rtl.rst        detailed place   -36.4 ps  -443 ps   -18.1   n/a      n/a   run 24a, 50 ps pin skew;
+                                                                    ps (FF)                259,186 cells, 35,382 um2
+24  24_repaired_rtl.rst        clock tree       n/a       n/a       -66.6   n/a      n/a   run 24a, hold repair's worst
+                               (stopped)                            ps                     of both corners, stalled
+                                                                                           after 5,152 buffers; no
+                                                                                           database
+24  24_repaired_rtl.rst        global place     n/a       n/a       n/a     n/a      n/a   run 24b, run 23's SDC;
+                               (stopped)                                                   stopped with the session
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
-propagated clocks). ``placement.png`` is the placed database of run 12,
-instances coloured by module, and ``layout.png`` the final database of
+propagated clocks). ``placement.png`` is the placed database of run
+24a, instances coloured by module, and ``layout.png`` the final database of
 run 23 (the buffer ECO). The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
 sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of

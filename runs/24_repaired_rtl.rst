@@ -1,0 +1,167 @@
+Repaired RTL: bench, synthesis and a new layout
+===============================================
+
+Runs: the bench at three and four lanes on the RTL of commit 657ab4d,
+``signoff run signoff/ncs.toml --only lock,design,bench,goals,coverage,mutants
+-j 4``, and ``make signoff`` from an empty build folder at that commit, with
+8 threads for the stages. The build folder of run 23 was not on this
+machine, so every stage runs again. The first ``make signoff`` (24a) had
+50 ps of pin skew between ``clk`` and ``axil_clk`` in the functional SDC
+and was stopped in the tree stage's hold repair. The second (24b, commit
+7a0345d) has run 23's SDC and started again from the floorplan. It was
+stopped with the session at global placement, so it left no placed database.
+
+Why
+---
+
+Four faults of the frozen RTL were shown by new bench tests, each failing
+on the RTL of commit 9f2b5d8:
+
+.. code-block:: text
+
+   four lanes, long_lengths:  BENCH FAIL: output stopped with 0 of 1 stripes complete; ... column 010 PRESENT after 0 bytes;
+                              ... column 010 LENGTH after 0 bytes; ... column 011 DATA after 2560 bytes
+   four lanes, long_present:  BENCH FAIL: input stalled for 20000 cycles after 249 beats; ... column 022 PRESENT after 0 bytes
+   dense_nulls:               BENCH FAIL: literal PRESENT bytes: 1360 beats took 1555 cycles (0.874 a cycle), long runs took 1360
+   registers:                 BENCH FAIL: STATUS reads 2 from a read accepted on cycle 12977, the end beat on cycle 12976
+   resets:                    BENCH FAIL: write withdrawn at axil_rst_n: bvalid on edge 2 after the valids were first seen
+
+``scripts/four_lanes.sh`` failed 9 of its 12 runs on that RTL and exited 1.
+
+At four lanes a side-buffer region is 8 words, one chunk. The packer raised
+a non-final chunk only once a ninth word was written, and the side writer
+offered a taken stream again only with room for three words and wrote a
+spilled end transfer only with two free, so the two waited on each other.
+The writer now tells the packer when it holds bytes past the written
+words, so a full region is taken as a chunk, and a spilled rest waits for
+a free word of its own. The writer's offer also lapsed one cycle after a
+stream went quiet, and a PRESENT encoder's literal group, which leaves every
+eighth byte, lost a cycle at each group. The offer now stands while no
+stream is valid. STATUS took stripe open from the input port and
+discarding from the check stage three cycles later, and now takes both
+from the check stage. The register port took a transfer on its ready
+register alone, and now needs the valids on that edge.
+
+Bench
+-----
+
+On commit 657ab4d with the new tests (and the bench's output sink widened
+to the ten streams of a depth-4 stripe, whose eight slots had made every
+depth-4 stripe of a four-lane build fail):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 158 s
+   PASS  coverage     3 of 3 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 541 s
+           note: survivor 10 (all): rtl/ncs.v:101: '(|lane_enable_next) || leaf_enable_next || output_busy' stuck at 1, in the logic of output_enable
+           note: survivor 20 (all): rtl/ncs_side_writer.v:219: 'fill != 4'd0' stuck at 0, in the logic of u_side_writer.busy
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: bench_beats_per_cycle=1 bench_dense_beats_per_cycle=1 bench_literal_beats_per_cycle=1 bench_short_blocks_beats_per_cycle=0.784
+   four lanes: 12 runs, 0 failed (build 56 s, runs 8 s)
+
+Coverage is 99.26% of lines and 99.17% of branches, and mutants 28 of 30
+and 20 of 20, as on run 23's RTL with the same two survivors. The
+short-block stripe of DR-14 went from 0.771 to 0.784 beats a cycle (626
+stalled cycles against 674), because of the standing offer.
+
+A scratch copy of the bench that printed every final chunk showed, at three
+and at four lanes, that every stream ending on a chunk boundary (PRESENT of
+128 bytes, LENGTH of 384, DATA of 256, 2,048 and 3,072) ends with a full
+final chunk, and that no final chunk with ``tkeep`` zero follows a byte.
+
+The specification's least stripe cost (13 cycles at depth 1 or 2 and 17
+at depth 3) was measured on the RTL before the repair and again on this one,
+with a scratch copy of the bench, runs of 40 back-to-back stripes of equal
+length from the model's random columns, and both ready signals high:
+
+.. code-block:: text
+
+   depth 1 stripes of 12-12 beats (mean 12.0): 480 beats, 333 output cycles, 496 cycles, rate 0.968, 0.40 cycles lost a stripe
+   depth 1 stripes of 13-13 beats (mean 13.0): 520 beats, 346 output cycles, 520 cycles, rate 1.000, 0.00 cycles lost a stripe
+   depth 2 stripes of 12-12 beats (mean 12.0): 480 beats, 446 output cycles, 524 cycles, rate 0.916, 1.10 cycles lost a stripe
+   depth 2 stripes of 13-13 beats (mean 13.0): 520 beats, 450 output cycles, 520 cycles, rate 1.000, 0.00 cycles lost a stripe
+   depth 3 stripes of 16-16 beats (mean 16.0): 640 beats, 607 output cycles, 658 cycles, rate 0.973, 0.45 cycles lost a stripe
+   depth 3 stripes of 17-17 beats (mean 17.0): 680 beats, 615 output cycles, 680 cycles, rate 1.000, 0.00 cycles lost a stripe
+
+Constraints and run 24a
+-----------------------
+
+To give the top a stated tolerance for the skew between the ``clk`` and
+``axil_clk`` pins, run 24a's functional SDC timed the paths between the
+clocks with 50 ps of pin skew either way beside each clock's own
+uncertainty (80 ps setup and 58 ps hold between the clocks). ``signoff run
+--early`` passed with it (``sdc`` 21 of 21, ``constrained`` 19 of 19,
+``exceptions`` 3 of 3), on a synthesis of the previous RTL and on run
+24a's placed database. At the tree stage, setup repair ended at +0.1 ps,
+but hold repair did not converge:
+
+.. code-block:: text
+
+   clock_balance: axil_clk 455.9 ps before clk
+   clock_balance: 21 buffers, 22.2 ps each, axil_clk now -21.3 ps before clk
+   [INFO RSZ-0046] Found 4830 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -128.156 | -28765.029 | u_ingest/u_input/spare_data[293]$_DFFE_PP_/D
+        3480 |       0 |    4796 |            0 |    +0.7% | -66.626 | -818.810 | u_ingest/u_input/spare_data[293]$_DFFE_PP_/D
+        3850 |       0 |    5152 |            0 |    +0.7% | -66.626 | -815.464 | u_ingest/u_input/spare_data[293]$_DFFE_PP_/D
+
+The worst endpoint is the input skid buffer's copy of the column base,
+which comes from the ``axil_clk`` register of CONFIG. For the last 370
+iterations the repair added about a buffer an iteration with no change of
+WNS or TNS, so the run was stopped after 1 h 11 min in the tree stage,
+before it wrote a database. The path itself was not read, because the
+stage had written nothing to read it from. The 58 ps of hold uncertainty
+add 50 ps to these paths, and run 23, with 8 ps, closed hold at sign-off,
+so the constraint was taken out again. The tolerated skew is now to be
+measured from the final database's inter-clock slack (``make
+skew_tolerance``), and it is likely small for hold from ``axil_clk`` to
+``clk``.
+
+Synthesis and placement of run 24a
+----------------------------------
+
+=========================== ================= =================
+figure                      run 23 (9f2b5d8)  run 24 (657ab4d)
+=========================== ================= =================
+synthesized cells           259,000           259,640
+logic cells (size check)    237,401           237,860
+registers                                     43,097
+placed cells, ``3_place``                     259,186
+cells and taps, ``3_place`` about 35,350 um2  35,382 um2
+=========================== ================= =================
+
+Synthesis took 8 minutes, the floorplan 5 and placement 58 (global
+placement 44). ``make report STAGE=3_place`` (ideal clocks, placement
+parasitics):
+
+.. code-block:: text
+
+   stage_report: 3_place slow setup WNS -36.4 ps TNS -442.7 ps, hold WNS 23.8 ps TNS 0.0 ps
+   stage_report: 3_place fast setup WNS 257.4 ps TNS 0.0 ps, hold WNS -18.1 ps TNS -142.6 ps
+   stage_report: 3_place 259186 standard cells, 35382 um2, SLVT 18.1%
+
+The worst setup paths are in lane 2's split lengths, logic that did not
+change. The worst hold endpoints at FF are ``u_regs/command_copy``, the
+command toggle's ``clk``-side copy, which now carries the 58 ps hold
+uncertainty between the clocks. The floorplan rules passed on
+``3_3_place_gp``, and so did ``signoff run --early`` on it (``placement``
+2 of 2, ``sdc`` 21 of 21).
+
+Run 24b
+-------
+
+Run 24b started at 15:19 with the SDC of run 23 and was in the timing-driven
+part of global placement (iteration 600, overflow 0.41) when the session
+ended, so it has no figures of its own yet. ``make signoff`` goes on from
+its last finished stage (the floorplan) if the build folder is kept.
+``runs/placement.png`` is run 24a's placed database, instances coloured by
+module. Its placement, made with the 50 ps SDC, differs from what run 24b
+will place.
+
+Not done
+--------
+
+Detailed routing, the ECOs, the hand-off views, the sign-off run and the
+own checks of the final database have not run on this RTL. The README's
+layout figures are still those of run 23.

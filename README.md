@@ -18,9 +18,11 @@ could read discarding without stripe open, and the register port answered
 a transfer withdrawn as `axil_rst_n` fell. The bench passes 16 of 16 runs
 on this RTL, and 12 of 12 at four lanes. Its layout, run 24
 ([runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst)), was started from
-synthesis with the flow and outline of run 23 and had reached STAGE_REACHED
-when this record was written. It has no routed database, views or sign-off
-yet.
+synthesis with the flow and outline of run 23. Its first attempt stopped
+in the tree stage, where hold repair did not converge with 50 ps of pin
+skew between the clocks in the constraints, and the second, with run 23's
+constraints, was in global placement when this session ended. It has no
+routed database, views or sign-off yet.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
