@@ -9,7 +9,7 @@ machine, so every stage runs again. The first ``make signoff`` (24a) had
 50 ps of pin skew between ``clk`` and ``axil_clk`` in the functional SDC
 and was stopped in the tree stage's hold repair. The second (24b, commit
 7a0345d) has run 23's SDC and started again from the floorplan. It was
-stopped with the session at global placement, so it left no placed database.
+stopped with the session after global placement.
 
 Why
 ---
@@ -151,10 +151,21 @@ uncertainty between the clocks. The floorplan rules passed on
 Run 24b
 -------
 
-Run 24b started at 15:19 with the SDC of run 23 and was in the timing-driven
-part of global placement (iteration 600, overflow 0.41) when the session
-ended, so it has no figures of its own yet. ``make signoff`` goes on from
-its last finished stage (the floorplan) if the build folder is kept.
+Run 24b started with the SDC of run 23. Its global placement followed run
+24a's iteration for iteration (the same overflow at every printed step) and
+wrote ``3_3_place_gp`` after 53 minutes, on which the floorplan rules
+passed:
+
+.. code-block:: text
+
+   pass utilization            51.7% of 98018 um2 core (53 +- 2)
+   pass aspect_ratio           1.400:1, 370.44 x 264.60 um (1.4 +- 0.01)
+   pass pin_sides              0 of 745 ports off their edge or layer
+   floorplan rules: all passed
+
+It was in the placement's design repair when the session ended, so it has
+no timing figures of its own yet. ``make signoff`` goes on from its last
+finished stage if the build folder is kept.
 ``runs/placement.png`` is run 24a's placed database, instances coloured by
 module. Its placement, made with the 50 ps SDC, differs from what run 24b
 will place.

@@ -86,7 +86,8 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            after 5,152 buffers; no
                                                                                            database
 24  24_repaired_rtl.rst        global place     n/a       n/a       n/a     n/a      n/a   run 24b, run 23's SDC;
-                               (stopped)                                                   stopped with the session
+                                                                                           51.7%, floorplan rules pass;
+                                                                                           stopped with the session
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

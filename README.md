@@ -21,7 +21,7 @@ on this RTL, and 12 of 12 at four lanes. Its layout, run 24
 synthesis with the flow and outline of run 23. Its first attempt stopped
 in the tree stage, where hold repair did not converge with 50 ps of pin
 skew between the clocks in the constraints, and the second, with run 23's
-constraints, was in global placement when this session ended. It has no
+constraints, had finished global placement when this session ended. It has no
 routed database, views or sign-off yet.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
