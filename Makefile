@@ -25,10 +25,14 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 # hook inputs that the stock flow does not track, by the first result that
 # reads them. A change to flow/config.mk is not tracked: remove the first
-# result whose stage reads the changed setting.
+# result whose stage reads the changed setting. The stock flow copies the
+# flow SDC at synthesis and writes 1_synth.sdc from it, and every later
+# stage reads that copy, so the functional SDC, which the copy sources,
+# counts from 1_synth.odb.
 STAGE_INPUTS = \
-	$(RESULTS)/1_1_yosys_canonicalize.rtlil:flow/synth_canonicalize.tcl \
-	$(RESULTS)/2_1_floorplan.odb:constraints/func.sdc,flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
+	$(RESULTS)/1_1_yosys_canonicalize.rtlil:flow/synth_canonicalize.tcl,flow/flow.sdc \
+	$(RESULTS)/1_synth.odb:constraints/func.sdc \
+	$(RESULTS)/2_1_floorplan.odb:flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
 	$(RESULTS)/4_1_cts.odb:constraints/func.sdc,flow/pre_cts.tcl,flow/post_cts.tcl,flow/scan_stitch.tcl,flow/macro_clock_detach.tcl,flow/macro_clock_attach.tcl,flow/clock_balance.tcl,flow/clock_tree.tcl,flow/port_clock.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/5_1_grt.odb:flow/post_grt.tcl,flow/slvt_limit.tcl \

@@ -148,13 +148,13 @@ uncertainty between the clocks. The floorplan rules passed on
 ``3_3_place_gp``, and so did ``signoff run --early`` on it (``placement``
 2 of 2, ``sdc`` 21 of 21).
 
-Run 24b
--------
+Run 24b and the SDC that it did not read
+----------------------------------------
 
-Run 24b started with the SDC of run 23. Its global placement followed run
-24a's iteration for iteration (the same overflow at every printed step) and
-wrote ``3_3_place_gp`` after 53 minutes, on which the floorplan rules
-passed:
+Run 24b was meant to run with the SDC of run 23. Its global placement
+followed run 24a's iteration for iteration (the same overflow at every
+printed step) and wrote ``3_3_place_gp`` after 53 minutes, on which the
+floorplan rules passed:
 
 .. code-block:: text
 
@@ -163,12 +163,44 @@ passed:
    pass pin_sides              0 of 745 ports off their edge or layer
    floorplan rules: all passed
 
-It was in the placement's design repair when the session ended, so it has
-no timing figures of its own yet. ``make signoff`` goes on from its last
-finished stage if the build folder is kept.
-``runs/placement.png`` is run 24a's placed database, instances coloured by
-module. Its placement, made with the 50 ps SDC, differs from what run 24b
-will place.
+It was stopped with the session in the placement's design repair, and a
+second ``make signoff`` went on from there. Its detailed placement gave
+run 24a's figures to the tenth of a picosecond (``make report
+STAGE=3_place``: setup -36.4 ps, TNS -442.7 ps, hold -18.1 ps at FF,
+259,186 cells), and in the tree stage hold repair stalled again on the
+same endpoint at the same slack:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4830 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -128.156 | -28765.029 | u_ingest/u_input/spare_data[293]$_DFFE_PP_/D
+        1750 |       0 |    3118 |            0 |    +0.4% | -66.626 | -984.540 | u_ingest/u_input/spare_data[293]$_DFFE_PP_/D
+
+The stage SDC showed why. ``1_synth.sdc``, ``2_floorplan.sdc`` and
+``3_place.sdc`` of run 24b still held the 58 ps hold and 80 ps setup
+uncertainty between the clocks. The stock flow copies the flow SDC at
+synthesis and writes ``1_synth.sdc`` from it, and every later stage reads
+that copy. The functional SDC is sourced by the flow SDC, so its change
+left the copy's date alone, and the Makefile's rule for hook inputs took
+it as an input of the floorplan, which reads only the copy. Run 24b
+therefore ran with run 24a's constraints, and the stall says nothing yet
+about run 23's. The Makefile now counts the functional SDC from
+``1_synth.odb`` and the flow SDC from synthesis. Run 24b was stopped after
+1 h 9 min of the second ``make signoff``, in the tree stage.
+
+The hold path was read on run 24b's placed database at FF. The column
+base bit leaves ``u_regs/config_column[0]`` (``axil_clk``) through one
+inverter and reaches the skid buffer's spare entry through the AO21 of
+its load enable, whose other input carries the setup-critical enable net
+(24 loads). So the hold delay can go only on the inverter's net of three
+loads, which the tree stage's repair did not do for 370 iterations.
+
+Run 24c
+-------
+
+Run 24c is ``make signoff`` at the Makefile fix, from synthesis again
+(the new rule discards every stage that was built before it), with
+8 threads for the stages and 12 for the router.
 
 Not done
 --------

@@ -85,9 +85,13 @@ run record                     stage reached    WNS       TNS       hold    over
                                (stopped)                            ps                     of both corners, stalled
                                                                                            after 5,152 buffers; no
                                                                                            database
-24  24_repaired_rtl.rst        global place     n/a       n/a       n/a     n/a      n/a   run 24b, run 23's SDC;
-                                                                                           51.7%, floorplan rules pass;
-                                                                                           stopped with the session
+24  24_repaired_rtl.rst        detailed place   -36.4 ps  -443 ps   -18.1   n/a      n/a   run 24b, which still read
+                                                                    ps (FF)                run 24a's stage SDC; 51.7%
+                                                                                           at global place, floorplan
+                                                                                           rules pass
+24  24_repaired_rtl.rst        clock tree       n/a       n/a       -66.6   n/a      n/a   run 24b, the same stall on
+                               (stopped)                            ps                     the same endpoint; no
+                                                                                           database
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

@@ -111,8 +111,8 @@ placement, then `signoff run --early` on the placed database, the
 floorplan rules, and the bench at four lanes (`scripts/four_lanes.sh`,
 Verilator on a build copy of the RTL with the top's `LANES` set to 4,
 since the sign-off bench runs the design at its default of three). CI's
-last run of it, before the four-lane step, took 2,105 s from an empty
-checkout, so it misses the 20-minute aim. Synthesis alone takes about 10
+last run of it took 4,632 s from an empty checkout (2,105 s the run before,
+without the four-lane step), so it misses the 20-minute aim. Synthesis alone takes about 10
 minutes and the flow to global placement most of the rest. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
