@@ -200,7 +200,35 @@ Run 24c
 
 Run 24c is ``make signoff`` at the Makefile fix, from synthesis again
 (the new rule discards every stage that was built before it), with
-8 threads for the stages and 12 for the router.
+8 threads for the stages and 12 for the router. Its ``1_synth.sdc`` holds
+the clocks' own uncertainty only (30 ps setup, 8 ps hold). Global
+placement took 40 minutes and gave 51.7% again, and the floorplan rules
+passed on it. With the SDC of run 23 the placer and the tree stage came out
+as follows (``make report``, functional SDC, placement parasitics):
+
+.. code-block:: text
+
+   stage_report: 3_place slow setup WNS -45.1 ps TNS -685.2 ps, hold WNS 31.1 ps TNS 0.0 ps
+   stage_report: 3_place fast setup WNS 252.9 ps TNS 0.0 ps, hold WNS -11.6 ps TNS -111.9 ps
+   stage_report: 3_place 259341 standard cells, 35397 um2, SLVT 18.1%
+
+   clock_balance: axil_clk 453.4 ps before clk
+   clock_balance: 21 buffers, 21.9 ps each, axil_clk now -20.3 ps before clk
+   [INFO RSZ-0046] Found 4247 endpoints with hold violations.
+       final |       0 |    6402 |            0 |    +0.9% |  10.000 |   0.000 | g_length[1].u_length/header_prefix[51]$_SDFFCE_PN0P_/SI
+   [INFO RSZ-0032] Inserted 6402 hold buffers.
+   slvt_limit: 47092 of 262603 cells SLVT (17.9%), 47092 before, limit 35%
+
+   stage_report: 4_1_cts slow setup WNS 0.0 ps TNS 0.0 ps, hold WNS 14.1 ps TNS 0.0 ps
+   stage_report: 4_1_cts fast setup WNS 196.6 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+   stage_report: 4_1_cts mean arrival clk 597.5 ps slow, 353.6 ps fast
+   stage_report: 4_1_cts mean arrival axil_clk 628.7 ps slow, 364.5 ps fast
+   stage_report: 4_1_cts 275143 standard cells, 37343 um2, SLVT 17.1%
+
+Hold repair ran for 28 minutes and met its 10 ps margin, and the column
+base's path into the skid buffer was no longer among the worst. The tree
+stage took 55 minutes. ``runs/placement.png`` is run 24c's placed
+database, instances coloured by module.
 
 Not done
 --------

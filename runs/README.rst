@@ -92,13 +92,17 @@ run record                     stage reached    WNS       TNS       hold    over
 24  24_repaired_rtl.rst        clock tree       n/a       n/a       -66.6   n/a      n/a   run 24b, the same stall on
                                (stopped)                            ps                     the same endpoint; no
                                                                                            database
+24  24_repaired_rtl.rst        detailed place   -45.1 ps  -685 ps   -11.6   n/a      n/a   run 24c, run 23's SDC;
+                                                                    ps (FF)                259,341 cells, 35,397 um2
+24  24_repaired_rtl.rst        clock tree       0.0 ps    0         +8.3 ps n/a      n/a   run 24c; 275,143 cells,
+                                                                    (FF)                   37,343 um2, SLVT 17.1%
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run
-24a, instances coloured by module, and ``layout.png`` the final database of
+24c, instances coloured by module, and ``layout.png`` the final database of
 run 23 (the buffer ECO). The detailed-route row of run 12 is the ECO
 script's own timing of the routed database with the flow's extraction, not
 sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of
