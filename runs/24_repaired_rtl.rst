@@ -227,7 +227,23 @@ as follows (``make report``, functional SDC, placement parasitics):
 
 Hold repair ran for 28 minutes and met its 10 ps margin, and the column
 base's path into the skid buffer was no longer among the worst. The tree
-stage took 55 minutes. ``runs/placement.png`` is run 24c's placed
+stage took 55 minutes.
+
+``scripts/clock_skew_tolerance.tcl`` on the tree stage's database, with
+placement parasitics (not the final figure, which comes from the final
+database and its SPEF), gave:
+
+.. code-block:: text
+
+   clock_skew_tolerance: SS (placement estimate) axil_clk may arrive 46.9 ps after clk and 93.7 ps before it
+   clock_skew_tolerance: FF axil_clk to clk hold slack 15.6 ps at u_ingest/u_input/spare_data[299]$_DFFE_PP_/D
+   clock_skew_tolerance: FF clk to axil_clk hold slack 37.2 ps at u_regs/s_axil_rdata[26]$_SDFFE_PP0P_/D
+   clock_skew_tolerance: FF (placement estimate) axil_clk may arrive 37.2 ps after clk and 15.6 ps before it
+
+Its first run gave -71.5 ps for the first hold figure, because its
+estimate gave the clock nets the signal layers' wire model, and the tree
+of ``clk``, about eight levels deep, came 200 ps later than in the flow.
+The script now estimates clock nets on M5, as the flow does. ``runs/placement.png`` is run 24c's placed
 database, instances coloured by module.
 
 Not done

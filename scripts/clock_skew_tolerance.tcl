@@ -22,6 +22,8 @@ if {[info exists ::env(NCS_SPEF)] && $::env(NCS_SPEF) ne ""} {
     set parasitics "SPEF"
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    # clock nets on M5, as the flow estimates them
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
