@@ -17,11 +17,12 @@ lanes, literal PRESENT bytes held the input to 0.874 beats a cycle, STATUS
 could read discarding without stripe open, and the register port answered
 a transfer withdrawn as `axil_rst_n` fell. The bench passes 16 of 16 runs
 on this RTL, and 12 of 12 at four lanes. Its layout, run 24
-([runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst)), was started from
-synthesis with the flow and outline of run 23. Its first attempt stopped
-in the tree stage, where hold repair did not converge with 50 ps of pin
-skew between the clocks in the constraints, and the second, with run 23's
-constraints, had finished global placement when this session ended. It has no
+([runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst)), uses the flow and
+outline of run 23. Its first two attempts stalled in the tree stage's hold
+repair with 50 ps of pin skew between the clocks in the stage SDC, which
+the second still read because the Makefile had not counted the SDC from
+synthesis. The third (run 24c) closed the tree stage (setup 0.0 ps at SS,
+hold +8.3 ps at FF) and was in routing when this session ended. It has no
 routed database, views or sign-off yet.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
@@ -235,10 +236,12 @@ figure. Beside it:
   folder is kept.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
-  current RTL has none yet. It is likely small for hold from `axil_clk` to
-  `clk`: with 50 ps of pin skew in the constraints, the tree stage's hold
-  repair of run 24 stalled at -66.6 ps on the column base's path into the
-  input skid buffer, so that constraint was taken out again.
+  current RTL has none yet. It is small for hold from `axil_clk` to `clk`:
+  with 50 ps of pin skew in the constraints, the tree stage's hold repair
+  of runs 24a and 24b stalled at -66.6 ps on the column base's path into
+  the input skid buffer, so that constraint was taken out again, and on
+  run 24c's tree stage (placement parasitics) `axil_clk` may come 37.2 ps
+  after `clk` and 15.6 ps before it at FF.
 - The four-lane bench (`scripts/four_lanes.sh`) sends no depth-4 stripe with
   data, because the reference model and the vectors are built for three
   lanes. Only the `registers` run's empty stripes reach depth 4 there.
