@@ -229,6 +229,22 @@ Hold repair ran for 28 minutes and met its 10 ps margin, and the column
 base's path into the skid buffer was no longer among the worst. The tree
 stage took 55 minutes.
 
+Global route took 35 minutes (pin access 24) and ended without overflow,
+and its repair left setup and hold met (``make report STAGE=5_1_grt``,
+global-route parasitics):
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2             2111601       1081476           51.22%             0 /  0 /  0
+   M3             2950832       1062373           36.00%             0 /  0 /  0
+   Total         13051435       3469117           26.58%             0 /  0 /  0
+   [INFO RSZ-0046] Found 8 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   stage_report: 5_1_grt slow setup WNS 0.1 ps TNS 0.0 ps, hold WNS 18.9 ps TNS 0.0 ps
+   stage_report: 5_1_grt fast setup WNS 187.0 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps
+   stage_report: 5_1_grt 275211 standard cells, 37355 um2, SLVT 17.2%
+
 ``scripts/clock_skew_tolerance.tcl`` on the tree stage's database, with
 placement parasitics (not the final figure, which comes from the final
 database and its SPEF), gave:

@@ -96,6 +96,8 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     ps (FF)                259,341 cells, 35,397 um2
 24  24_repaired_rtl.rst        clock tree       0.0 ps    0         +8.3 ps n/a      n/a   run 24c; 275,143 cells,
                                                                     (FF)                   37,343 um2, SLVT 17.1%
+24  24_repaired_rtl.rst        global route     +0.1 ps   0         +0.7 ps 0        n/a   run 24c; 275,211 cells,
+                                                                    (FF)                   37,355 um2, SLVT 17.2%
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
