@@ -265,6 +265,16 @@ database, instances coloured by module.
 Not done
 --------
 
-Detailed routing, the ECOs, the hand-off views, the sign-off run and the
-own checks of the final database have not run on this RTL. The README's
-layout figures are still those of run 23.
+Run 24c started detailed routing at 12 threads after the global route and
+was in its first iteration (41 GB) when it was stopped with the session,
+so it has no routed database. Detailed routing, the ECOs, the hand-off
+views, the sign-off run, the tolerated pin skew of the final database and
+the own checks of the final database have not run on this RTL. ``make
+signoff`` goes on from the global route if the build folder is kept. The
+README's layout figures are still those of run 23.
+
+A scratch bench probe of random validity at every level (depths 1 to 3,
+null share 0.5, lists of 12 to 20 leaves) lost no cycle on either RTL, the
+frozen one included, so it does not show the lost-cycle fault and was not
+added to the bench. The LENGTH encoders' transfers were read in the RTL and
+not driven on their own with gaps.
