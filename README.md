@@ -22,8 +22,9 @@ outline of run 23. Its first two attempts stalled in the tree stage's hold
 repair with 50 ps of pin skew between the clocks in the stage SDC, which
 the second still read because the Makefile had not counted the SDC from
 synthesis. The third (run 24c) closed the tree stage (setup 0.0 ps at SS,
-hold +8.3 ps at FF) and was in routing when this session ended. It has no
-routed database, views or sign-off yet.
+hold +8.3 ps at FF) and the global route (no overflow, setup +0.1 ps, hold
++0.7 ps at FF), and was stopped in detailed routing. It has no routed
+database, views or sign-off yet.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -231,9 +232,9 @@ figure. Beside it:
   2 h 44 min to 3 h 10 min), longer than one working session on this
   machine. Run 23 was one `make signoff` that kept the stages up to the
   threshold ECO, which were built from the same inputs, and ran the rest.
-  Run 24 is one `make signoff` from an empty build folder, stopped with the
-  session, so a later run goes on from its last finished stage if the build
-  folder is kept.
+  Run 24c is one `make signoff` from synthesis, stopped in detailed
+  routing after 3 h 55 min (synthesis to global route), so a later run
+  goes on from the global route if the build folder is kept.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. It is small for hold from `axil_clk` to `clk`:
