@@ -233,7 +233,7 @@ figure. Beside it:
   machine. Run 23 was one `make signoff` that kept the stages up to the
   threshold ECO, which were built from the same inputs, and ran the rest.
   Run 24c is one `make signoff` from synthesis, stopped in detailed
-  routing after 3 h 55 min (synthesis to global route), so a later run
+  routing (synthesis to global route took 2 h 56 min), so a later run
   goes on from the global route if the build folder is kept.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
