@@ -229,7 +229,7 @@ Hold repair ran for 28 minutes and met its 10 ps margin, and the column
 base's path into the skid buffer was no longer among the worst. The tree
 stage took 55 minutes.
 
-Global route took 35 minutes (pin access 24) and ended without overflow,
+The global-route stage took 55 minutes (pin access 24) and ended without overflow,
 and its repair left setup and hold met (``make report STAGE=5_1_grt``,
 global-route parasitics):
 
