@@ -193,7 +193,9 @@ base bit leaves ``u_regs/config_column[0]`` (``axil_clk``) through one
 inverter and reaches the skid buffer's spare entry through the AO21 of
 its load enable, whose other input carries the setup-critical enable net
 (24 loads). So the hold delay can go only on the inverter's net of three
-loads, which the tree stage's repair did not do for 370 iterations.
+loads, and in its last 370 iterations run 24a's repair added none there.
+The clock arrivals of that reading are not figures, because the placed
+database has no tree.
 
 Run 24c
 -------
@@ -225,12 +227,13 @@ as follows (``make report``, functional SDC, placement parasitics):
    stage_report: 4_1_cts mean arrival axil_clk 628.7 ps slow, 364.5 ps fast
    stage_report: 4_1_cts 275143 standard cells, 37343 um2, SLVT 17.1%
 
-Hold repair ran for 28 minutes and met its 10 ps margin, and the column
-base's path into the skid buffer was no longer among the worst. The tree
-stage took 55 minutes.
+Hold repair ran for 28 minutes and met its 10 ps margin, with two hold
+buffers on the column base's net among them. The worst hold endpoints at
+FF are now the side buffer's write data (+8.3 ps). The tree stage took 55
+minutes.
 
-The global-route stage took 55 minutes (pin access 24) and ended without overflow,
-and its repair left setup and hold met (``make report STAGE=5_1_grt``,
+The global-route stage took 55 minutes (pin access 24) and ended without
+overflow, and its repair left setup and hold met (``make report STAGE=5_1_grt``,
 global-route parasitics):
 
 .. code-block:: text
@@ -259,8 +262,9 @@ database and its SPEF), gave:
 Its first run gave -71.5 ps for the first hold figure, because its
 estimate gave the clock nets the signal layers' wire model, and the tree
 of ``clk``, about eight levels deep, came 200 ps later than in the flow.
-The script now estimates clock nets on M5, as the flow does. ``runs/placement.png`` is run 24c's placed
-database, instances coloured by module.
+The script now estimates clock nets on M5, as the flow does.
+``runs/placement.png`` is run 24c's placed database, instances coloured by
+module.
 
 Not done
 --------
