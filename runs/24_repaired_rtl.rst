@@ -270,7 +270,7 @@ Not done
 --------
 
 Run 24c started detailed routing at 12 threads after the global route and
-was in its first iteration (41 GB) when it was stopped with the session,
+was in its first iteration (1 h 8 min in, 43 to 46 GB) when it was stopped with the session,
 so it has no routed database. Detailed routing, the ECOs, the hand-off
 views, the sign-off run, the tolerated pin skew of the final database and
 the own checks of the final database have not run on this RTL. ``make
