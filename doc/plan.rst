@@ -555,9 +555,9 @@ RTL freeze
 
 The RTL was frozen at commit 9f2b5d8, three lanes, with the shared windows
 of the design review's third round. It has changed since only for faults
-shown by failing bench tests, at commit 657ab4d (side-buffer regions of one
-chunk, the side writer's offer, STATUS and the register port's acceptance),
-and that RTL is laid out as a new run from synthesis with the same flow and
-outline. Later RTL changes need a reason from a report, a review or a
-failing test. The outline that 53% utilization gives at freeze is in
-Floorplan.
+shown by failing bench tests, at commit 6bf171a (STATUS and the register
+port's acceptance) and at commit 657ab4d (side-buffer regions of one chunk
+and the side writer's offer), and that RTL is laid out as a new run from
+synthesis with the same flow and outline. Later RTL changes need a reason
+from a report, a review or a failing test. The outline that 53% utilization
+gives at freeze is in Floorplan.

@@ -11,7 +11,7 @@ macros.
 ![final database of run 23 (RTL of commit 9f2b5d8) after the timing, threshold and buffer ECOs, signal wires on M2 to M7](runs/layout.png)
 
 The design is **not signed off**, and the current RTL has no layout yet.
-The RTL changed at commit 657ab4d to mend four faults that new bench tests
+The RTL changed at commits 6bf171a and 657ab4d to mend four faults that new bench tests
 showed: a PRESENT or LENGTH stream over one chunk stopped the output at four
 lanes, literal PRESENT bytes held the input to 0.874 beats a cycle, STATUS
 could read discarding without stripe open, and the register port answered
@@ -55,7 +55,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's layout | 11 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14: **open** | 24 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14, 0.780 with four lanes (`scripts/four_lanes.sh`): **open** | 24 |
 | size | about 50,000 placed cells | 259,640 synthesized (237,860 logic cells against a bar of 150,000): **open**; run 23: 262,418 cells in the final database | 24 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database | 23 |
@@ -224,8 +224,8 @@ figure. Beside it:
   netlist equal to the synthesized one.
 - A level holds three blocks at most, so short blocks of one level that
   follow a full block closely stop the input. The design review's stripe
-  (DR-14) runs at 0.784 beats a cycle in the bench's `rle` run, and the miss
-  stands in `signoff/pending`.
+  (DR-14) runs at 0.784 beats a cycle in the bench's `rle` run, and at
+  0.780 in the four-lane build's, and the miss stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. Its
   stages together take about 12 hours (route 1 h 53 min, timing ECO about
   2 h 40 min, threshold ECO about 30 min, buffer ECO 1 h 16 min, sign-off
