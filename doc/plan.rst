@@ -304,9 +304,9 @@ and ``m_axis_tready`` always high, under these rate bounds:
   one block without stopping the input. A window word is freed when it is
   read, so the next block of a window is written behind the read of the
   older one. A level holds three blocks at most (one under read, one held,
-  one behind the read), so short blocks of one level that follow a full
-  block more closely than its 64 reads stop the input (design review,
-  DR-14).
+  one behind the read), so short blocks of one level that follow a long
+  block more closely than its reads (64 for a full block) stop the input
+  (design review, DR-14).
 * The compactor keeps up to 8 values a cycle and writes one 256-bit word a
   cycle at most.
 * The PRESENT encoders take 8 bits a cycle. A LENGTH encoder takes 8 values a
@@ -319,8 +319,17 @@ and ``m_axis_tready`` always high, under these rate bounds:
 The rate holds while the output is no larger than the input, which is true of
 leaf data (64 output beats for 66 input beats at most) and of the encoded
 streams of ordinary columns. Input whose LENGTH values need wide DIRECT runs
-on every word can stall the input until the side buffer drains. Every stripe
-also takes at least 13 cycles at depth 1 or 2 and 17 at depth 3, so a run of
+on every word can stall the input until the side buffer drains.
+
+Each stripe end costs the compactor at least six cycles in which it reads no
+leaf word, from its last read to the next stripe's first block, and more
+while the parent level's end message or the previous stripe's end record is
+outstanding. That record is taken once the packer has sent the previous
+stripe's output. At depth 2 and 3 the beats of the deeper list blocks cover
+this time. At depth 1 only the level-0 beats, the two validity beats of each
+leaf block and the end beat cover it, so one beat a cycle is not promised for
+a run of depth-1 stripes of any length. A run of the shortest stripes takes
+about 13 cycles a stripe at depth 1 or 2 and 17 at depth 3, so a run of
 shorter stripes (the stripe end beat included) is taken below one beat a
 cycle.
 
