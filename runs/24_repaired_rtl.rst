@@ -266,16 +266,93 @@ The script now estimates clock nets on M5, as the flow does.
 ``runs/placement.png`` is run 24c's placed database, instances coloured by
 module.
 
+Run 24d
+-------
+
+Run 24c's build folder did not survive the stop, so run 24d is ``make
+signoff`` from synthesis again, at commit ce0e5cb (the same RTL, flow and
+SDC), with the same thread counts. Every stage up to the global route
+repeated run 24c exactly: the same 6,402 hold buffers in the tree stage,
+and setup +0.12 ps and hold +0.73 ps in the global-route stage's own
+report. On this machine the stages took less time:
+
+=========================== ============ ============
+stage                       run 24c      run 24d
+=========================== ============ ============
+synthesis                   8 min        5 min
+floorplan                   5 min        3 min
+global placement            40 min       28 min
+placement, all steps        58 min       36 min
+tree stage                  55 min       34 min
+global route                55 min       26 min
+synthesis to global route   2 h 56 min   1 h 46 min
+=========================== ============ ============
+
+Detailed routing at 12 threads took 2 h 41 min, with a peak of 48.7 GB,
+part of it in compressed swap. It ended without a violation or an antenna
+violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 91523.
+   [INFO DRT-0199]   Number of violations = 10713.
+   [INFO DRT-0199]   Number of violations = 6784.
+   [INFO DRT-0199]   Number of violations = 242.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 52613 um^2 54% utilization.
+
+The final stage (fill, extraction, GDS) took 17 minutes. The timing ECO
+then read the routed database with its extraction and the flow SDC, and
+printed before any change:
+
+.. code-block:: text
+
+   eco: before slow setup WNS -51.6 ps TNS -1786.2 ps, hold WNS -11.2 ps TNS -22.1 ps
+   eco: before fast setup WNS 185.4 ps TNS 0.0 ps, hold WNS -17.5 ps TNS -301.2 ps
+   eco: before failing endpoints 183 setup, 71 hold; worst slew slack -82.6 ps; violations 98 slew, 0 cap
+   eco: 45 port registers late, more than the ECO moves one by one
+   eco: 20 leaf buffers moved on the clock tree, 18 repeaters added
+   eco: port registers after the moves, 28 more than 40 ps from the mean, worst 73.5 ps
+
+So the routed database misses setup by 51.6 ps at SS and hold by 17.5 ps
+at FF, and 45 port registers lie more than 40 ps after the mean, as on
+run 23's RTL before its ECOs. The ECO chain is therefore needed on this
+layout as well. ``scripts/clock_skew_tolerance.tcl`` on the routed
+database and its extraction (``NCS_DB`` and ``NCS_SPEF`` of the base
+variant, before the ECOs) gave:
+
+.. code-block:: text
+
+   clock_skew_tolerance: SS axil_clk to clk setup slack 53.3 ps at scan_out[9]
+   clock_skew_tolerance: SS axil_clk to clk hold slack 121.0 ps at u_ingest/u_input/spare_data[303]$_DFFE_PP_/D
+   clock_skew_tolerance: SS clk to axil_clk setup slack 210.2 ps at u_regs/config_depth[1]$_SDFFE_PP1P_/SI
+   clock_skew_tolerance: SS clk to axil_clk hold slack 24.9 ps at u_regs/s_axil_rdata[30]$_SDFFE_PP0P_/D
+   clock_skew_tolerance: SS (SPEF) axil_clk may arrive 24.9 ps after clk and 121.0 ps before it
+   clock_skew_tolerance: FF axil_clk to clk setup slack 217.5 ps at scan_out[9]
+   clock_skew_tolerance: FF axil_clk to clk hold slack 34.0 ps at u_regs/command_copy[0]$_DFF_P_/D
+   clock_skew_tolerance: FF clk to axil_clk setup slack 346.1 ps at u_regs/config_depth[1]$_SDFFE_PP1P_/SI
+   clock_skew_tolerance: FF clk to axil_clk hold slack 21.0 ps at u_regs/s_axil_rdata[26]$_SDFFE_PP0P_/D
+   clock_skew_tolerance: FF (SPEF) axil_clk may arrive 21.0 ps after clk and 34.0 ps before it
+
+These are figures of the routed database before the ECOs, whose clock
+moves and hold buffers change them. ``runs/layout.png`` is this routed
+database (``scripts/layout_picture.tcl`` with ``NCS_DB`` set to the base
+variant's ``6_final.odb`` and ``NCS_VIEW=routed``).
+
 Not done
 --------
 
-Run 24c started detailed routing at 12 threads after the global route and
-was in its first iteration (1 h 8 min in, 43 to 46 GB) when it was stopped with the session,
-so it has no routed database. Detailed routing, the ECOs, the hand-off
-views, the sign-off run, the tolerated pin skew of the final database and
-the own checks of the final database have not run on this RTL. ``make
-signoff`` goes on from the global route if the build folder is kept. The
-README's layout figures are still those of run 23.
+Run 24d's timing ECO started 4 h 47 min after the run began and was in its
+repair when the record was written. It needs about two hours for its
+route of every net, and the stop ends it before it writes a database. The
+threshold and buffer ECOs, the hand-off views, the sign-off run, the
+tolerated pin skew of the final database and the own checks of the final
+database have not run on this RTL. ``make signoff`` goes on from the
+timing ECO if the build folder is kept. The README's timing and sign-off
+figures are still those of run 23.
 
 A scratch bench probe of random validity at every level (depths 1 to 3,
 null share 0.5, lists of 12 to 20 leaves) lost no cycle on either RTL, the

@@ -98,14 +98,19 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     (FF)                   37,343 um2, SLVT 17.1%
 24  24_repaired_rtl.rst        global route     +0.1 ps   0         +0.7 ps 0        n/a   run 24c; 275,211 cells,
                                                                     (FF)                   37,355 um2, SLVT 17.2%
+24  24_repaired_rtl.rst        detailed route   -51.6 ps  -1.79 ns  -17.5   0        0     run 24d, the same stages as
+                                                                    ps (FF)                24c up to global route;
+                                                                                           52,613 um2 with macros;
+                                                                                           ECO script's timer on the
+                                                                                           flow's extraction
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
 router's own violations; sign-off's DRC deck passed run 11. From run 07 on, timing after the tree
 is read with the functional SDC by ``make report`` (placement parasitics,
 propagated clocks). ``placement.png`` is the placed database of run
-24c, instances coloured by module, and ``layout.png`` the final database of
-run 23 (the buffer ECO). The detailed-route row of run 12 is the ECO
+24c, instances coloured by module, and ``layout.png`` the routed
+database of run 24d before its ECOs. The detailed-route rows of runs 12 and 24 are the ECO
 script's own timing of the routed database with the flow's extraction, not
 sign-off's, and so are the ECO rows of runs 13 and 14. The DRC column of
 the sign-off rows counts the violations of sign-off's routing check.

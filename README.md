@@ -8,9 +8,10 @@ control at half the core clock. It is built in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) as one flat block, `ncs`, with three level lanes and 20 SRAM
 macros.
 
-![final database of run 23 (RTL of commit 9f2b5d8) after the timing, threshold and buffer ECOs, signal wires on M2 to M7](runs/layout.png)
+![routed database of run 24d (RTL of commit 657ab4d) before the ECOs, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**, and the current RTL has no layout yet.
+The design is **not signed off**, and the current RTL has a routed
+layout without its ECOs.
 The RTL changed at commits 6bf171a and 657ab4d to mend four faults that new bench tests
 showed: a PRESENT or LENGTH stream over one chunk stopped the output at four
 lanes, literal PRESENT bytes held the input to 0.874 beats a cycle, STATUS
@@ -23,8 +24,12 @@ repair with 50 ps of pin skew between the clocks in the stage SDC, which
 the second still read because the Makefile had not counted the SDC from
 synthesis. The third (run 24c) closed the tree stage (setup 0.0 ps at SS,
 hold +8.3 ps at FF) and the global route (no overflow, setup +0.1 ps, hold
-+0.7 ps at FF), and was stopped in detailed routing. It has no routed
-database, views or sign-off yet.
++0.7 ps at FF), and was stopped in detailed routing. Run 24d repeated it
+from synthesis and routed it with no violation. With its extraction the
+routed database misses setup by 51.6 ps at SS and hold by 17.5 ps at FF,
+as run 23's RTL did before its ECOs, so it needs the same ECO chain. The
+timing ECO had not finished when the run was stopped, and the ECOs,
+views and sign-off of this RTL are not done.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -54,7 +59,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
-| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's layout | 11 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14, 0.780 with four lanes (`scripts/four_lanes.sh`): **open** | 24 |
 | size | about 50,000 placed cells | 259,640 synthesized (237,860 logic cells against a bar of 150,000): **open**; run 23: 262,418 cells in the final database | 24 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
@@ -223,7 +228,7 @@ figure. Beside it:
   database may fail it again with the same logic. `equiv` proves the final
   netlist equal to the synthesized one.
 - A level holds three blocks at most, so short blocks of one level that
-  follow a full block closely stop the input. The design review's stripe
+  follow a long block closely stop the input. The design review's stripe
   (DR-14) runs at 0.784 beats a cycle in the bench's `rle` run, and at
   0.780 in the four-lane build's, and the miss stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. Its
@@ -232,17 +237,20 @@ figure. Beside it:
   2 h 44 min to 3 h 10 min), longer than one working session on this
   machine. Run 23 was one `make signoff` that kept the stages up to the
   threshold ECO, which were built from the same inputs, and ran the rest.
-  Run 24c is one `make signoff` from synthesis, stopped in detailed
-  routing (synthesis to global route took 2 h 56 min), so a later run
-  goes on from the global route if the build folder is kept.
+  Run 24d is one `make signoff` from synthesis on another machine of the
+  same kind: synthesis to global route took 1 h 46 min (2 h 56 min in run
+  24c), detailed routing 2 h 41 min and the final stage 17 min, and it was
+  in the timing ECO at the stop. A later run goes on from the timing ECO
+  if the build folder is kept.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
-  current RTL has none yet. It is small for hold from `axil_clk` to `clk`:
-  with 50 ps of pin skew in the constraints, the tree stage's hold repair
-  of runs 24a and 24b stalled at -66.6 ps on the column base's path into
-  the input skid buffer, so that constraint was taken out again, and on
-  run 24c's tree stage (placement parasitics) `axil_clk` may come 37.2 ps
-  after `clk` and 15.6 ps before it at FF.
+  current RTL has none yet. On run 24d's routed database before the ECOs
+  (extracted) `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before
+  it at FF, and 24.9 ps and 121.0 ps at SS. The window is small at FF in
+  both directions. With 50 ps of pin skew in the constraints, the tree
+  stage's hold repair of runs 24a and 24b stalled at -66.6 ps on the
+  column base's path into the input skid buffer, so that constraint was
+  taken out again.
 - The four-lane bench (`scripts/four_lanes.sh`) sends no depth-4 stripe with
   data, because the reference model and the vectors are built for three
   lanes. Only the `registers` run's empty stripes reach depth 4 there.
