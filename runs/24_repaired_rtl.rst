@@ -317,12 +317,13 @@ printed before any change:
    eco: 20 leaf buffers moved on the clock tree, 18 repeaters added
    eco: port registers after the moves, 28 more than 40 ps from the mean, worst 73.5 ps
 
-So the routed database misses setup by 51.6 ps at SS and hold by 17.5 ps
-at FF, and 45 port registers lie more than 40 ps after the mean, as on
-run 23's RTL before its ECOs. The ECO chain is therefore needed on this
-layout as well. ``scripts/clock_skew_tolerance.tcl`` on the routed
-database and its extraction (``NCS_DB`` and ``NCS_SPEF`` of the base
-variant, before the ECOs) gave:
+So the routed database misses setup by 51.6 ps at SS and hold by 17.5 ps at
+FF, and 45 port registers lie more than 40 ps after the mean, as on the
+frozen RTL's routed databases before their ECOs (runs 12 and 15). The ECO
+chain is therefore needed on this layout as well.
+``scripts/clock_skew_tolerance.tcl`` on the routed database and its
+extraction (``NCS_DB`` and ``NCS_SPEF`` of the base variant, before the
+ECOs) gave:
 
 .. code-block:: text
 
