@@ -343,12 +343,27 @@ moves and hold buffers change them. ``runs/layout.png`` is this routed
 database (``scripts/layout_picture.tcl`` with ``NCS_DB`` set to the base
 variant's ``6_final.odb`` and ``NCS_VIEW=routed``).
 
+The ECO's repair, before its route, printed:
+
+.. code-block:: text
+
+   eco: after slow setup WNS 10.2 ps TNS 0.0 ps, hold WNS 22.3 ps TNS 0.0 ps
+   eco: after fast setup WNS 183.4 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+   eco: after failing endpoints 0 setup, 0 hold; worst slew slack 16.7 ps; violations 0 slew, 0 cap
+   eco: 739 cells added, 35 resized; 1460 nets changed
+   eco: wires of 261156 nets taken out
+
+These figures are the ECO's own timer, with the changed nets on placement
+estimates. Its 35 ps setup margin was not reached (RSZ-0062), so the new
+route of every net may take part of the 10.2 ps.
+
 Not done
 --------
 
-Run 24d's timing ECO started 4 h 47 min after the run began and was in its
-repair when the record was written. It needs about two hours for its
-route of every net, and the stop ends it before it writes a database. The
+Run 24d's timing ECO started 4 h 47 min after the run began, and its
+route of every net began 20 minutes later. That route took 2 h 40 min on
+run 23's slower machine, so the stop is expected to end it before it
+writes a database. The
 threshold and buffer ECOs, the hand-off views, the sign-off run, the
 tolerated pin skew of the final database and the own checks of the final
 database have not run on this RTL. ``make signoff`` goes on from the
