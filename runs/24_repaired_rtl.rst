@@ -361,9 +361,10 @@ Not done
 --------
 
 Run 24d's timing ECO started 4 h 47 min after the run began, and its
-route of every net began 20 minutes later. That route took 2 h 40 min on
-run 23's slower machine, so the stop is expected to end it before it
-writes a database. The
+route of every net began 20 minutes later. The timing ECO took about
+2 h 40 min in the frozen RTL's runs and the base route of run 24d took
+2 h 41 min, so the stop is expected to end it before it writes a
+database. The
 threshold and buffer ECOs, the hand-off views, the sign-off run, the
 tolerated pin skew of the final database and the own checks of the final
 database have not run on this RTL. ``make signoff`` goes on from the
