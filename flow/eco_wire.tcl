@@ -179,12 +179,14 @@ if {[env_var_equals NCS_WIRE_STOP grt]} {
 
 # detailed route
 # A pin without an access point (DRT-1231) takes its net's wire out, and
-# the route runs again.
+# the route runs again. With no new cell no wire was taken out, and the
+# router is skipped, because its pass over the whole block takes about an
+# hour for nothing.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_wire_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/6_eco_wire_route.log
 set attempts 0
-while 1 {
+while {$added > 0} {
     utl::teeFileBegin $route_log
     set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
     utl::teeFileEnd
@@ -211,7 +213,7 @@ while 1 {
 }
 
 # antennas
-if {[repair_antennas]} {
+if {$added > 0 && [repair_antennas]} {
     log_cmd detailed_route {*}$route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_wire_antennas.log
