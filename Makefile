@@ -191,11 +191,12 @@ own_checks:
 	NCS_RESULTS=$(if $(filter-out 3_place,$(STAGE)),$(RESULTS),$(WIRE_RESULTS)) \
 		bash scripts/own_checks.sh $(if $(filter-out 3_place,$(STAGE)),$(STAGE),6_final)
 
-# the whole sign-off: the level to GDS and its timing ECO, the signoff
-# command in both modes at all corners, and the project's own checks. A
-# stage that is already built from the same inputs is kept, so a clean
-# checkout runs every stage (about 11 hours on 15 cores) and a stopped run
-# goes on from its last finished stage.
+# the whole sign-off: the level to GDS and its ECOs, then the signoff
+# command in both modes at all corners, the hand-off views and the
+# project's own checks side by side, since each only reads the final
+# database. A stage that is already built from the same inputs is kept, so
+# a clean checkout runs every stage (about 12 hours on 15 cores) and a
+# stopped run goes on from its last finished stage.
 signoff:
 	$(MAKE) grt
 	$(MAKE) route
@@ -203,8 +204,12 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) eco_vt
 	$(MAKE) eco_wire
-	$(MAKE) views
+	mkdir -p build/logs
+	$(MAKE) views > build/logs/views.log 2>&1 & views=$$!; \
+	NCS_RESULTS=$(WIRE_RESULTS) bash scripts/own_checks.sh 6_final > build/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ncs.toml -j $(NUM_CORES) --record; \
 	status=$$?; \
-	NCS_RESULTS=$(WIRE_RESULTS) bash scripts/own_checks.sh 6_final || status=1; \
+	wait $$views || { echo "views failed, see build/logs/views.log"; status=1; }; \
+	wait $$checks || status=1; \
+	cat build/logs/own_checks.log; \
 	exit $$status

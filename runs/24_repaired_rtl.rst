@@ -357,19 +357,24 @@ These figures are the ECO's own timer, with the changed nets on placement
 estimates. Its 35 ps setup margin was not reached (RSZ-0062), so the new
 route of every net may take part of the 10.2 ps.
 
-Not done
---------
+Run 24d's timing ECO route
+--------------------------
 
-Run 24d's timing ECO started 4 h 47 min after the run began, and its
-route of every net began 20 minutes later. The timing ECO took about
-2 h 40 min in the frozen RTL's runs and the base route of run 24d took
-2 h 41 min, so the stop is expected to end it before it writes a
-database. The
-threshold and buffer ECOs, the hand-off views, the sign-off run, the
-tolerated pin skew of the final database and the own checks of the final
-database have not run on this RTL. ``make signoff`` goes on from the
-timing ECO if the build folder is kept. The README's timing and sign-off
-figures are still those of run 23.
+The stop ended the timing ECO in its route, as expected. The build folder
+was kept, so a second ``make signoff`` kept every stage up to the final
+stage and ran the timing ECO again. Its repair printed the same lines as
+the first, to the tenth of a picosecond and the cell. Its route of every
+net, at 12 threads, took about 3 h 10 min with pin access, and reached no
+violation in its seventh iteration (92,061 and 10,718 violations after the
+first two), with no antenna violation. The flow's final report and GDS of
+the ECO database ran, and the threshold ECO had started when the machine
+was shut down. The build folder was lost with it, so no timing of the
+routed ECO database was read.
+
+Before the threshold ECO began, ``flow/eco_wire.tcl`` was changed to skip
+the detailed router and the antenna repair when it adds no cell (commit
+41560fb), since the router took 1 h 03 min in run 23's buffer ECO for
+its 14 nets, most of it in passes over the whole design.
 
 A scratch bench probe of random validity at every level (depths 1 to 3,
 null share 0.5, lists of 12 to 20 leaves) lost no cycle on either RTL, the

@@ -10,26 +10,19 @@ macros.
 
 ![routed database of run 24d (RTL of commit 657ab4d) before the ECOs, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**, and the current RTL has a routed layout
-without its ECOs. The RTL changed at commits 6bf171a and 657ab4d to mend
-four faults that new bench tests showed: a PRESENT or LENGTH stream over one
-chunk stopped the output at four lanes, literal PRESENT bytes held the input
-to 0.874 beats a cycle, STATUS could read discarding without stripe open,
-and the register port answered a transfer withdrawn as `axil_rst_n` fell.
-The bench passes 16 of 16 runs on this RTL, and 12 of 12 at four lanes. Its
-layout, run 24 ([runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst)), uses
-the flow and outline of run 23. Its first two attempts stalled in the tree
-stage's hold repair with 50 ps of pin skew between the clocks in the stage
-SDC, which the second still read because the Makefile had not counted the
-SDC from synthesis. The third (run 24c) closed the tree stage (setup 0.0 ps
-at SS, hold +8.3 ps at FF) and the global route (no overflow, setup +0.1 ps,
-hold +0.7 ps at FF), and was stopped in detailed routing. Run 24d repeated
-it from synthesis and routed it with no violation. With its extraction the
-routed database misses setup by 51.6 ps at SS and hold by 17.5 ps at FF, as
-the frozen RTL's routed databases did before their ECOs (runs 12 and 15), so
-it needs the same ECO chain. The timing
-ECO had not finished when the run was stopped, and the ECOs, views and
-sign-off of this RTL are not done.
+The design is **not signed off**. The current RTL (commit 657ab4d) mends
+four faults of the RTL frozen at commit 9f2b5d8: a PRESENT or LENGTH stream
+over one chunk stopped the output at four lanes, literal PRESENT bytes held
+the input to 0.874 beats a cycle, STATUS could read discarding without
+stripe open, and the register port answered a transfer withdrawn as
+`axil_rst_n` fell. The bench passes 16 of 16 runs on this RTL, and 12 of 12
+at four lanes. Its layout (run 24, [runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst))
+uses the flow and outline of run 23 and routes with no violation. Before
+the ECOs its routed database misses setup by 51.6 ps at SS and hold by
+17.5 ps at FF, as the frozen RTL's did, and the timing ECO's route of every
+net ended with no violation. The threshold and buffer ECOs, the hand-off
+views and sign-off have not run to the end on this RTL, because no build
+folder has yet lasted through the whole chain.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -45,7 +38,10 @@ After the timing ECO (`make eco`), the threshold ECO (`make eco_vt`,
 the data path, which have the same layout, so no wire moves and the
 timer's figures hold at sign-off. The buffer ECO (`make eco_wire`,
 `flow/eco_wire.tcl`) then buffers the nets whose loads come near the slew
-limit and the one far clock pin, and routes only the new nets.
+limit and the one far clock pin, and routes only the new nets (none when
+it adds no cell). The last three steps of `make signoff` (the `signoff`
+command, the hand-off views and the own checks) read only the final
+database and run side by side.
 
 ## Targets
 
