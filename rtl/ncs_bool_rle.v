@@ -86,6 +86,7 @@ module ncs_bool_rle (
     wire step_byte;
     wire step_end;
     wire step;
+    wire emit;
     wire token_done = step && (step_end || !token_end);
     assign token_free = !token_valid || token_done;
 
@@ -125,7 +126,9 @@ module ncs_bool_rle (
 
     assign step_byte = token_valid && token_byte_valid && !byte_done;
     assign step_end  = token_valid && token_end && (byte_done || !token_byte_valid);
-    assign step      = output_free && (step_byte || step_end);
+    // only a step that sends needs the output register, so a transfer that
+    // waits for the side writer's offer does not stop the byte step
+    assign step      = (step_byte || step_end) && (output_free || !emit);
 
     wire extend   = run_count != 8'd0 && token_byte == value && run_count != 8'd130;
     wire long_run = run_count >= 8'd3;
@@ -151,7 +154,7 @@ module ncs_bool_rle (
     wire [3:0] group_length = long_run ? literal_count : (overflow ? 4'd8 : (step_end ? joined_count : 4'd0));
     wire       tail         = long_run || (step_end && joined_count == 4'd9);
     wire [7:0] tail_header  = long_run ? run_count - 8'd3 : 8'hff;
-    wire       emit         = step_end || (step_byte && !extend && (group_length != 4'd0 || tail));
+    assign     emit         = step_end || (step_byte && !extend && (group_length != 4'd0 || tail));
 
     wire [3:0] tail_position = (group_length == 4'd0) ? 4'd0 : group_length + 4'd1;
 
