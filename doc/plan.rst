@@ -312,7 +312,9 @@ and ``m_axis_tready`` always high, under these rate bounds:
 * The PRESENT encoders take 8 bits a cycle. A LENGTH encoder takes 8 values a
   cycle while its groups are at most 8 bits wide. The side writer takes one
   encoder transfer of up to 16 bytes a cycle and writes one 16-byte word a
-  cycle, over all streams.
+  cycle, over all streams. Its offer is registered, so a transfer can wait a
+  cycle when another stream was taken last. A PRESENT encoder whose transfer
+  waits goes on with its next bytes, and stops only when it must send again.
 * The packer sends one beat a cycle of DATA and one beat every two cycles of
   PRESENT and LENGTH.
 
@@ -565,8 +567,9 @@ RTL freeze
 The RTL was frozen at commit 9f2b5d8, three lanes, with the shared windows
 of the design review's third round. It has changed since only for faults
 shown by failing bench tests, at commit 6bf171a (STATUS and the register
-port's acceptance) and at commit 657ab4d (side-buffer regions of one chunk
-and the side writer's offer), and that RTL is laid out as a new run from
-synthesis with the same flow and outline. Later RTL changes need a reason
+port's acceptance) at commit 657ab4d (side-buffer regions of one chunk
+and the side writer's offer) and at commit 6eefcde (a PRESENT encoder
+stopped while its transfer waited for the offer), and that RTL is laid out
+as a new run from synthesis with the same flow and outline. Later RTL changes need a reason
 from a report, a review or a failing test. The outline that 53% utilization
 gives at freeze is in Floorplan.

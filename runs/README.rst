@@ -103,6 +103,9 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            52,613 um2 with macros;
                                                                                            ECO script's timer on the
                                                                                            flow's extraction
+24  24_repaired_rtl.rst        ECO, detailed    n/a       n/a       n/a     0        0     run 24d, every net routed
+                               route                                                       again in 3 h 10 min; not
+                                                                                           timed, build folder lost
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
