@@ -89,9 +89,9 @@ DR-13 serious   Root blocks of 512, 1, 1 and 1 entries with    The specification
                 written over it.
 DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring of 128 words a level with    ``rle`` (then eight root
                 block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an     blocks of the failing stripe):
-                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.784 beats a cycle, about 78
+                stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.833 beats a cycle, about 57
                 511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead    stalled cycles a root block;
-                one child, stops the input for 49 cycles at    of its unit. The bound is stated in the       0.780 at four lanes
+                one child, stops the input for 49 cycles at    of its unit. The bound is stated in the       0.829 at four lanes
                 every root block (about 0.85 beats a cycle).   specification, Throughput.
 DR-15 minor     If a word's validity bits were picked beside   The RTL picks each word's eight validity bits ``workload``, ``random``
                 its read data, a block taken at the last       with its read address, at the read. The       (blocks taken back to back)
@@ -110,10 +110,10 @@ stripes of DR-13 and DR-14 (test cases ``window_flags`` and
 checks every output byte against the reference model. The floorplan check of
 DR-8 passes at three lanes.
 
-DR-14 stays open. Its stripe runs at 0.784 beats a cycle
+DR-14 stays open. Its stripe runs at 0.833 beats a cycle
 (``short_blocks_beats_per_cycle``), with the input held once at every root
-block, 626 cycles over eight root blocks. The four-lane build
-(``scripts/four_lanes.sh``) runs it at 0.780, with 641 stalled cycles. The
+block, 455 cycles over eight root blocks. The four-lane build
+(``scripts/four_lanes.sh``) runs it at 0.829, with 469 stalled cycles. The
 review's 49 cycles assumed that the compactor reads the full leaf block from
 its arrival. In this stripe each level can decide its block only from its
 parent's message for the last word, so the compactor starts later. The

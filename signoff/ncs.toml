@@ -63,6 +63,11 @@ min = 1.0
 figure = "bench_short_blocks_beats_per_cycle"
 min = 1.0
 
+# a level of empty lists with random nulls is held to the same rate
+[[goal]]
+figure = "bench_empty_lists_beats_per_cycle"
+min = 1.0
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -1163,6 +1163,30 @@ module ncs_tb;
                     cycles[0]));
   endtask
 
+  // empty lists with random nulls against all-valid empty lists
+  // A lane that falls behind holds the input only once its windows are full,
+  // a few stripes in, so the case has sixteen. The last groups at a stripe
+  // end differ between the cases, so one cycle a stripe is allowed.
+  task automatic run_empty_list_rate();
+    string names[2] = '{"empty_list_runs", "empty_lists"};
+    int beats[2];
+    int cycles[2];
+    int stripes;
+    stripes = 16;
+    foreach (names[n]) begin
+      run_timed(names[n], beats[n], cycles[n]);
+    end
+    $display("FIGURE empty_lists_beats_per_cycle %0d.%03d", beats[1] / cycles[1], (beats[1] % cycles[1]) * 1000 / cycles[1]);
+    check(beats[0] == beats[1], "empty-list cases differ in beats");
+    check(cycles[0] <= beats[0] + stripes,
+          $sformatf("valid empty lists: %0d beats took %0d cycles, more than one lost cycle a stripe",
+                    beats[0], cycles[0]));
+    check(cycles[1] <= cycles[0] + stripes,
+          $sformatf("empty lists with nulls: %0d beats took %0d cycles (%0d.%03d a cycle), all valid took %0d",
+                    beats[1], cycles[1], beats[1] / cycles[1], (beats[1] % cycles[1]) * 1000 / cycles[1],
+                    cycles[0]));
+  endtask
+
   // short blocks behind full ones
   task automatic run_short_blocks();
     beats_accepted = 0;
@@ -1912,6 +1936,7 @@ module ncs_tb;
         run_vectors("dense_nulls");
         check_full_rate("dense_beats_per_cycle");
         run_literal_rate();
+        run_empty_list_rate();
       end
       "core_reset": run_vectors("core_reset");
       "control_reset": run_vectors("control_reset");

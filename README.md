@@ -10,19 +10,19 @@ macros.
 
 ![routed database of run 24d (RTL of commit 657ab4d) before the ECOs, signal wires on M2 to M7](runs/layout.png)
 
-The design is **not signed off**. The current RTL (commit 657ab4d) mends
-four faults of the RTL frozen at commit 9f2b5d8: a PRESENT or LENGTH stream
+The design is **not signed off**. The current RTL (commit 6eefcde) mends
+five faults of the RTL frozen at commit 9f2b5d8: a PRESENT or LENGTH stream
 over one chunk stopped the output at four lanes, literal PRESENT bytes held
-the input to 0.874 beats a cycle, STATUS could read discarding without
-stripe open, and the register port answered a transfer withdrawn as
-`axil_rst_n` fell. The bench passes 16 of 16 runs on this RTL, and 12 of 12
-at four lanes. Its layout (run 24, [runs/24_repaired_rtl.rst](runs/24_repaired_rtl.rst))
-uses the flow and outline of run 23 and routes with no violation. Before
-the ECOs its routed database misses setup by 51.6 ps at SS and hold by
-17.5 ps at FF, as the frozen RTL's did, and the timing ECO's route of every
-net ended with no violation. The threshold and buffer ECOs, the hand-off
-views and sign-off have not run to the end on this RTL, because no build
-folder has yet lasted through the whole chain.
+the input to 0.874 beats a cycle, a PRESENT encoder stopped while its
+transfer waited for the side writer's offer (0.86 beats a cycle on long
+stretches of empty lists with random nulls), STATUS could read discarding
+without stripe open, and the register port answered a transfer withdrawn as
+`axil_rst_n` fell. Each has a bench test that fails before its mend. The
+layout of the RTL before the last mend (run 24) routed with no violation
+and needed the ECO chain, as the frozen RTL's did. The current RTL is laid
+out by run 25 ([runs/25_present_wait.rst](runs/25_present_wait.rst)), with
+the same flow and outline, and its ECOs, hand-off views and sign-off have
+not yet run.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -47,7 +47,8 @@ database and run side by side.
 
 Figures name their run in [runs/](runs/README.rst). Runs 11 to 23 are of
 the RTL of commit 9f2b5d8 and are described in their records. Run 24 is the
-RTL of commit 657ab4d: its bench, coverage and mutants, and its synthesis. Run 20 is the threshold ECO
+RTL of commit 657ab4d and its layout. Run 25 is the RTL of commit 6eefcde:
+its bench, coverage and mutants, and its layout. Run 20 is the threshold ECO
 of commit 2e550a8 and its sign-off. Run 23 is `make signoff` at commit
 6960402: the timing ECO of run 15, the threshold ECO of run 21, the buffer
 ECO, the sign-off by `signoff` 1.6d and the own checks.
@@ -56,14 +57,14 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 0.784 on the short-block stripe of DR-14, 0.780 with four lanes (`scripts/four_lanes.sh`): **open** | 24 |
-| size | about 50,000 placed cells | 259,640 synthesized (237,860 logic cells against a bar of 150,000): **open**; run 23: 262,418 cells in the final database | 24 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 1.000 (empty lists with random nulls), 0.833 on the short-block stripe of DR-14, 0.829 with four lanes (`scripts/four_lanes.sh`): **open** | 25 |
+| size | about 50,000 placed cells | 259,732 synthesized (run 25); 237,860 logic cells against a bar of 150,000 (run 24): **open**; run 23: 262,418 cells in the final database | 24, 25 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database | 23 |
 | SLVT share | at most 35% of cells | 17.05% on the final database (run 20: 17.02%) | 23 |
 | read latency of the rebanked buffers | unchanged, one cycle | one cycle (`scripts/rebank_latency.sh`); read paths 516.7 to 728.7 ps of slack at SS on the final database (estimate, typical macro views) | 23 |
-| bench runs | all pass | 16 of 16 on the RTL, and 12 of 12 at four lanes (`scripts/four_lanes.sh`); run 23: 24 of 24 gate simulations on the synthesized and the final netlist of the previous RTL | 24 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 24 |
+| bench runs | all pass | 16 of 16 on the RTL, and 12 of 12 at four lanes (`scripts/four_lanes.sh`); run 23: 24 of 24 gate simulations on the synthesized and the final netlist of the frozen RTL | 25 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.3% of lines, 99.2% of branches; 28 of 30 and 20 of 20 | 25 |
 | equivalence | final netlist equal to the synthesized one | proved (6 of 6) | 23 |
 | final netlist against the RTL | every register's next state | pass on the buffer ECO's database (41,956 of 42,222 next states proved, 266 compare points on 20,000 random cycles, 3,848 macro inputs); it had failed on the routed and tree databases of runs 12 to 15 without a change of logic (see Open items) | 23 |
 | routing layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7, no signal shape on M8 or M9 (own floorplan rules and sign-off's routing check) | 23 |
@@ -225,8 +226,8 @@ figure. Beside it:
   netlist equal to the synthesized one.
 - A level holds three blocks at most, so short blocks of one level that
   follow a long block closely stop the input. The design review's stripe
-  (DR-14) runs at 0.784 beats a cycle in the bench's `rle` run, and at
-  0.780 in the four-lane build's, and the miss stands in `signoff/pending`.
+  (DR-14) runs at 0.833 beats a cycle in the bench's `rle` run, and at
+  0.829 in the four-lane build's, and the miss stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. Its
   stages together take about 12 hours (route 1 h 53 min, timing ECO about
   2 h 40 min, threshold ECO about 30 min, buffer ECO 1 h 16 min, sign-off
@@ -252,13 +253,17 @@ figure. Beside it:
   lanes. Only the `registers` run's empty stripes reach depth 4 there.
   `control_reset` and `resets` are left out at four lanes, as their vectors
   take the three-lane CONFIG reset depth.
-- Weaknesses of the new tests: the literal-PRESENT rate is bounded by
-  stripes of the same shape with long validity runs in the same run, so a
-  loss under one cycle a stripe that hits both passes; LENGTH transfers
-  that come with gaps are not driven on their own; the STATUS sweep covers
-  the end of a discarded stripe and not the first beats of a stripe that
-  follows at once; a ready pulse with the valids low at `axil_rst_n` is not
-  judged, since AXI allows it.
+- Weaknesses of the new tests. The literal-PRESENT and empty-list rates are
+  each bounded by stripes of the same shape with long validity runs in the
+  same run, so a loss under one cycle a stripe passes the bench (the
+  sign-off goals of one beat a cycle still judge it). The empty-list case
+  is at depth 1 only, so it drives lane 0's PRESENT encoder and no deeper
+  one, and a loss shows only after a few stripes, once the windows are
+  full. LENGTH transfers that come with gaps are driven only beside the
+  PRESENT stream in that case, and the scratch probe of run 25 found no
+  loss of their own. The STATUS sweep covers the end of a discarded stripe
+  and not the first beats of a stripe that follows at once. A ready pulse
+  with the valids low at `axil_rst_n` is not judged, since AXI allows it.
 - Two mutants survive: the output clock gate's enable held on, and the
   side writer's `busy` term held off (runs/05_bench_quality.rst). A
   recorder of every output port, every cycle, in all twelve bench runs from
