@@ -66,6 +66,43 @@ unchanged) the twelve runs of the sign-off bench passed, and
 the short-block stripe of the design review (DR-14) went from 0.784 to
 0.833 beats a cycle (455 stalled cycles against 626).
 
+Bench
+-----
+
+The bench's ``dense_nulls`` run now also plays sixteen depth-1 stripes of
+2,048 empty lists with about 20% nulls (``empty_lists``) against the same
+stripes with every list valid (``empty_list_runs``), and fails when the
+first take more than one cycle a stripe longer than the second. With the
+encoder of commit 657ab4d and the rest of the current RTL it failed at three
+lanes and at four:
+
+.. code-block:: text
+
+   NOTE empty_list_runs: 4304 beats accepted in 4304 cycles
+   NOTE empty_lists: 4304 beats accepted in 4964 cycles
+   BENCH FAIL: empty lists with nulls: 4304 beats took 4964 cycles (0.867 a cycle), all valid took 4304 (test dense_nulls, cycle 16679)
+
+On commit f4b4c26 (``signoff run signoff/ncs.toml --only
+lock,design,bench,goals,coverage,mutants -j 4``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 107 s
+   PASS  mutants      2 of 2 items passed, 456 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_short_blocks_beats_per_cycle: 0.833 (at least 1)
+   figures: ... bench_empty_lists_beats_per_cycle=1 bench_short_blocks_beats_per_cycle=0.833
+
+Coverage (99.26% of lines, 99.17% of branches) and mutants (28 of 30 and
+20 of 20, the same two survivors) are as on run 24's RTL. At four lanes
+``scripts/four_lanes.sh`` passed 12 of 12 runs, with the short-block stripe
+at 0.829 (469 stalled cycles against 641).
+
+The new case drives only lane 0's PRESENT encoder, and the loss shows only
+after a few stripes, once the lane's windows are full (0, 18, 226 and 660
+cycles lost after 2, 4, 8 and 16 stripes on the old encoder).
+
 Run 25
 ------
 

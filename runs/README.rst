@@ -106,6 +106,10 @@ run record                     stage reached    WNS       TNS       hold    over
 24  24_repaired_rtl.rst        ECO, detailed    n/a       n/a       n/a     0        0     run 24d, every net routed
                                route                                                       again in 3 h 10 min; not
                                                                                            timed, build folder lost
+25  25_present_wait.rst        RTL bench        n/a       n/a       n/a     n/a      n/a   16 of 16, four lanes 12 of
+                                                                                           12; empty lists 1.000 (0.867
+                                                                                           before); 0.833 beats/cycle
+                                                                                           (DR-14)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
