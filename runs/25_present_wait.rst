@@ -107,8 +107,50 @@ Run 25
 ------
 
 Run 24e, ``make signoff`` from an empty build folder at commit 41560fb
-(the RTL and flow of run 24d), was stopped in the tree stage after about an hour,
-since its RTL was no longer the one to sign off. Run 25 is ``make
-signoff`` at commit 6eefcde, with 8 threads for the stages and 12 for the
-router, started 3 h into a session. The session ends before its detailed
-route can end, so it is expected to stop there.
+(the RTL and flow of run 24d), was stopped in the tree stage after about an
+hour, since its RTL was no longer the one to sign off. Run 25 is ``make
+signoff`` at commit 6eefcde from an empty build folder, with 8 threads for
+the stages and 12 for the router. Synthesis gave 259,732 cells (259,640 on
+run 24's RTL).
+
+The tree stage's hold repair held its worst endpoint at -27.5 ps for about
+3,800 iterations while the rest of its misses went down, and then met its
+10 ps margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4225 endpoints with hold violations.
+          600 |       0 |    1773 |            0 |    +0.2% | -27.542 | -2360.510 | u_ingest/error_event[0]$_SDFF_PP0_/SI
+         4400 |       0 |    5556 |            0 |    +0.8% |  -5.902 | -10.002 | u_ingest/error_event[0]$_SDFF_PP0_/SI
+        final |       0 |    5572 |            0 |    +0.8% |  10.001 |   0.000 | g_length[0].u_length/group_values[166]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 5572 hold buffers.
+
+The endpoint is a scan-in pin of an ungated ingest flop whose chain step
+comes from a LENGTH encoder flop (``g_length[0].u_length/slot[2][4]``, read
+on the placed database with the stage's stitch script sourced). The cause
+of the long hold on it was not read further, because the stage ended.
+``make report`` (functional SDC, placement parasitics for the tree stage,
+global-route parasitics after it):
+
+.. code-block:: text
+
+   stage_report: 4_1_cts slow setup WNS -6.6 ps TNS -40.4 ps, hold WNS 25.6 ps TNS 0.0 ps
+   stage_report: 4_1_cts fast setup WNS 176.4 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+   stage_report: 4_1_cts 274106 standard cells, 37289 um2, SLVT 17.3%
+   stage_report: 5_1_grt slow setup WNS -1.3 ps TNS -7.0 ps, hold WNS 22.5 ps TNS 0.0 ps
+   stage_report: 5_1_grt fast setup WNS 184.9 ps TNS 0.0 ps, hold WNS -0.4 ps TNS -0.4 ps
+   stage_report: 5_1_grt 274251 standard cells, 37310 um2, SLVT 17.3%
+
+The global route ended without overflow (M2 50.5%, M3 36.2%, 26.4% over
+all layers), and its repair added 63 hold buffers. Synthesis to the end of
+the global route took 1 h 34 min (global placement 18 min, the tree stage
+28 min, the global route 34 min). Setup at the global route is 1.4 ps
+worse than run 24c's, and the tree stage's is 6.6 ps worse, so the routed
+database is expected to need the ECO chain, as run 24d's did.
+
+Detailed routing began about 1 h 35 min after the start, 4 h 35 min into the
+session. The session can end before the route and the final stage do,
+and the timing ECO, the threshold and buffer ECOs, the hand-off views,
+the sign-off run and the own checks of this RTL have not run. ``make
+signoff`` goes on from the last finished stage if the build folder is
+kept.

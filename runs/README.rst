@@ -110,6 +110,11 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            12; empty lists 1.000 (0.867
                                                                                            before); 0.833 beats/cycle
                                                                                            (DR-14)
+25  25_present_wait.rst        clock tree       -6.6 ps   -40 ps    +8.3 ps n/a      n/a   274,106 cells, 37,289 um2,
+                                                                    (FF)                   SLVT 17.3%; 5,572 hold
+                                                                                           buffers
+25  25_present_wait.rst        global route     -1.3 ps   -7.0 ps   -0.4 ps 0        n/a   274,251 cells, 37,310 um2
+                                                                    (FF)
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

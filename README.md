@@ -56,7 +56,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
-| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database (the RTL before the last mend) before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 1.000 (empty lists with random nulls), 0.833 on the short-block stripe of DR-14, 0.829 with four lanes (`scripts/four_lanes.sh`): **open** | 25 |
 | size | about 50,000 placed cells | 259,732 synthesized (run 25); 237,860 logic cells against a bar of 150,000 (run 24): **open**; run 23: 262,418 cells in the final database | 24, 25 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
@@ -228,21 +228,21 @@ figure. Beside it:
   follow a long block closely stop the input. The design review's stripe
   (DR-14) runs at 0.833 beats a cycle in the bench's `rle` run, and at
   0.829 in the four-lane build's, and the miss stands in `signoff/pending`.
-- `make signoff` has not run from a clean checkout as one command. Its
-  stages together take about 12 hours (route 1 h 53 min, timing ECO about
-  2 h 40 min, threshold ECO about 30 min, buffer ECO 1 h 16 min, sign-off
-  2 h 44 min to 3 h 10 min), longer than one working session on this
-  machine. Run 23 was one `make signoff` that kept the stages up to the
-  threshold ECO, which were built from the same inputs, and ran the rest.
-  Run 24d is one `make signoff` from synthesis on another machine of the
-  same kind: synthesis to global route took 1 h 46 min (2 h 56 min in run
-  24c), detailed routing 2 h 41 min and the final stage 17 min, and it was
-  in the timing ECO at the stop. A later run goes on from the timing ECO
-  if the build folder is kept.
+- `make signoff` has not run from a clean checkout as one command. On this
+  machine its stages take about 12 hours: synthesis to global route
+  1 h 34 min (run 25), detailed routing 2 h 41 min and the final stage
+  17 min (run 24d), the timing ECO about 3 h 30 min with its route of every
+  net (3 h 10 min in run 24d), the threshold ECO about 30 min, the buffer
+  ECO, and the `signoff` command 2 h 44 min to 3 h 10 min, beside which the
+  views and own checks run. That is longer than one working session, so a
+  run goes on from its last finished stage in the next session if the
+  build folder is kept. Run 23 ran that way. The build folders of runs 24c
+  and 24d were lost between sessions, run 24d after its timing ECO's route.
+  Run 25, on the current RTL, was in detailed routing at the last commit.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
-  current RTL has none yet. On run 24d's routed database before the ECOs
-  (extracted) `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before
+  current RTL has none yet. On run 24d's routed database (the RTL before
+  the last mend) before the ECOs, extracted, `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before
   it at FF, and 24.9 ps and 121.0 ps at SS. The window is small at FF in
   both directions. With 50 ps of pin skew in the constraints, the tree
   stage's hold repair of runs 24a and 24b stalled at -66.6 ps on the
