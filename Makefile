@@ -1,9 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Thread counts are fixed, since the detailed router's result depends on
 # its count. The router's memory (about 67 GB) does not grow with its
-# threads, so it gets more of them than the other stages.
+# threads, so it gets more of them than the other stages. The timing ECO's
+# route of every net runs alone on the machine and gets nearly all cores.
 NUM_CORES   ?= 8
 ROUTE_CORES ?= 12
+ECO_CORES   ?= 14
 
 # VARIANT names the flow variant of a build, so that a new build can run
 # beside the last one
@@ -70,12 +72,12 @@ ifeq ($(NCS_ECO_STOP),)
 	$(MAKE) $(ECO_RESULTS)/6_final.odb
 else
 	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) NCS_ECO_STOP=$(NCS_ECO_STOP) \
-		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 endif
 
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	NCS_ECO_BASE=$(RESULTS) NCS_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) NCS_ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

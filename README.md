@@ -125,8 +125,8 @@ minutes and the flow to global placement most of the rest. The flow alone:
     make grt           # global route and its repair
     make route         # detailed routing at 12 threads
     make finish        # fill and GDS
-    make eco           # timing ECO on the routed database (variant eco,
-                       # or ECO_VARIANT=name for a trial beside it)
+    make eco           # timing ECO on the routed database at 14 threads
+                       # (variant eco, or ECO_VARIANT=name for a trial)
     make eco_vt        # threshold ECO on the timing ECO's database
                        # (variant vt), no wire moves
     make eco_wire      # buffers and an incremental route on the
