@@ -148,9 +148,22 @@ the global route took 1 h 34 min (global placement 18 min, the tree stage
 worse than run 24c's, and the tree stage's is 6.6 ps worse, so the routed
 database is expected to need the ECO chain, as run 24d's did.
 
-Detailed routing began about 1 h 35 min after the start, 4 h 35 min into the
-session. The session can end before the route and the final stage do,
-and the timing ECO, the threshold and buffer ECOs, the hand-off views,
-the sign-off run and the own checks of this RTL have not run. ``make
-signoff`` goes on from the last finished stage if the build folder is
-kept.
+Detailed routing at 12 threads took 2 h 10 min (peak 48.6 GB, part of it
+in compressed swap) and ended without a violation or an antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 93191.
+   [INFO DRT-0199]   Number of violations = 10964.
+   [INFO DRT-0199]   Number of violations = 6892.
+   [INFO DRT-0199]   Number of violations = 240.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 52568 um^2 54% utilization.
+
+The final stage (fill, extraction, GDS) took 17 minutes, and the timing
+ECO started about 7 h into the session, so the stop is expected to end it.
+Its timing of the routed database was not read. The threshold and buffer
+ECOs, the hand-off views, the sign-off run and the own checks of this RTL
+have not run. ``make signoff`` goes on from the timing ECO if the build
+folder is kept. From commit e33a0f7 the timing ECO routes at 14 threads.

@@ -115,6 +115,9 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            buffers
 25  25_present_wait.rst        global route     -1.3 ps   -7.0 ps   -0.4 ps 0        n/a   274,251 cells, 37,310 um2
                                                                     (FF)
+25  25_present_wait.rst        detailed route   n/a       n/a       n/a     0        0     2 h 10 min at 12 threads;
+                                                                                           52,568 um2 with macros; not
+                                                                                           yet timed
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

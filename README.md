@@ -21,8 +21,8 @@ without stripe open, and the register port answered a transfer withdrawn as
 layout of the RTL before the last mend (run 24) routed with no violation
 and needed the ECO chain, as the frozen RTL's did. The current RTL is laid
 out by run 25 ([runs/25_present_wait.rst](runs/25_present_wait.rst)), with
-the same flow and outline, and its ECOs, hand-off views and sign-off have
-not yet run.
+the same flow and outline, and routes with no violation. Its ECOs, hand-off views
+and sign-off have not yet run.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -230,15 +230,16 @@ figure. Beside it:
   0.829 in the four-lane build's, and the miss stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. On this
   machine its stages take about 12 hours: synthesis to global route
-  1 h 34 min (run 25), detailed routing 2 h 41 min and the final stage
-  17 min (run 24d), the timing ECO about 3 h 30 min with its route of every
+  1 h 34 min, detailed routing 2 h 10 min and the final stage 17 min
+  (run 25), the timing ECO about 3 h 30 min with its route of every
   net (3 h 10 min in run 24d), the threshold ECO about 30 min, the buffer
   ECO, and the `signoff` command 2 h 44 min to 3 h 10 min, beside which the
   views and own checks run. That is longer than one working session, so a
   run goes on from its last finished stage in the next session if the
   build folder is kept. Run 23 ran that way. The build folders of runs 24c
   and 24d were lost between sessions, run 24d after its timing ECO's route.
-  Run 25, on the current RTL, was in detailed routing at the last commit.
+  Run 25, on the current RTL, routed with no violation in 2 h 10 min and
+  was in the timing ECO at the last commit.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. On run 24d's routed database (the RTL before
