@@ -229,7 +229,7 @@ figure. Beside it:
   (DR-14) runs at 0.833 beats a cycle in the bench's `rle` run, and at
   0.829 in the four-lane build's, and the miss stands in `signoff/pending`.
 - `make signoff` has not run from a clean checkout as one command. On this
-  machine its stages take about 12 hours: synthesis to global route
+  machine its stages take about 11 hours: synthesis to global route
   1 h 34 min, detailed routing 2 h 10 min and the final stage 17 min
   (run 25), the timing ECO about 3 h 30 min with its route of every
   net (3 h 10 min in run 24d), the threshold ECO about 30 min, the buffer
