@@ -25,6 +25,17 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
+# The sources that the stock flow dates: the RTL, which it reads at
+# synthesis, and the flow SDC, from which it writes the clock period.
+# They also count by content, from the first result, below.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RTL_SOURCES  = $(sort $(wildcard rtl/*.v))
+RTL_LIST     = $(subst $(space),$(comma),$(RTL_SOURCES))
+DATED_SOURCES = $(RTL_SOURCES) flow/flow.sdc
+STAMPED = $(foreach d,results logs reports objects,$(WORK_HOME)/$(d)/asap7/ncs)
+
 # hook inputs that the stock flow does not track, by the first result that
 # reads them. A change to flow/config.mk is not tracked: remove the first
 # result whose stage reads the changed setting. The stock flow copies the
@@ -32,7 +43,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # stage reads that copy, so the functional SDC, which the copy sources,
 # counts from 1_synth.odb.
 STAGE_INPUTS = \
-	$(RESULTS)/1_1_yosys_canonicalize.rtlil:flow/synth_canonicalize.tcl,flow/flow.sdc \
+	$(RESULTS)/1_1_yosys_canonicalize.rtlil:$(RTL_LIST),flow/synth_canonicalize.tcl,flow/flow.sdc \
 	$(RESULTS)/1_synth.odb:constraints/func.sdc \
 	$(RESULTS)/2_1_floorplan.odb:flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
 	$(RESULTS)/2_2_floorplan_macro.odb:flow/macro_orientation.tcl \
@@ -139,7 +150,10 @@ views:
 
 # A result whose hook inputs changed in content since it was built is
 # removed, so the stock flow rebuilds it and every later stage. The inputs'
-# digest is kept beside the result.
+# digest is kept beside the result. A new checkout dates every source anew;
+# the stock flow would then rebuild from synthesis, so when a result is
+# older than the dated sources, all results, whose inputs' content has just
+# been checked, are dated after them, each kept in its order.
 stale:
 	@for entry in $(STAGE_INPUTS); do \
 		result=$${entry%%:*}; \
@@ -151,6 +165,14 @@ stale:
 		mkdir -p $$(dirname $$result); \
 		[ -e $$result ] || echo $$digest > $$result.inputs; \
 	done
+	@newest=$$(stat -c %Y $(DATED_SOURCES) | sort -n | tail -1); \
+	oldest=$$(find $(STAMPED) -type f -printf '%T@\n' 2>/dev/null | sort -n | head -1 | cut -d. -f1); \
+	if [ -n "$$oldest" ] && [ $$oldest -le $$newest ]; then \
+		echo "sources dated after results of the same content: results dated anew, in their own order"; \
+		find $(STAMPED) -type f -printf '%T@ %p\n' | sort -n | awk -v t=$$newest \
+			'$$1 != last { n++; last = $$1 } { printf "%d.%03d %s\n", t + 1 + int(n / 1000), n % 1000, $$2 }' | \
+		while read -r stamp file; do touch -m -d @$$stamp "$$file"; done; \
+	fi
 
 floorplan_rules:
 	NCS_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/floorplan_rules.tcl
@@ -202,7 +224,10 @@ own_checks:
 signoff:
 	$(MAKE) grt
 	$(MAKE) route
-	$(MAKE) finish
+	@# The stock finish stage merges the GDS again on every call (its
+	@# KLayout check is a phony prerequisite); its layout is last, so a
+	@# layout newer than the final database means the stage is done.
+	[ $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.odb ] || $(MAKE) finish
 	$(MAKE) eco
 	$(MAKE) eco_vt
 	$(MAKE) eco_wire
