@@ -91,8 +91,8 @@ DR-14 moderate  A level holds three blocks at most, and a full Not made. A ring 
                 block takes 64 cycles to read. A depth-3       the two validity beats in the ring and an     blocks of the failing stripe):
                 stripe whose 512-entry list blocks give entry  eight-deep descriptor queue would hold the    0.833 beats a cycle, about 57
                 511 all 513 children, with 1-entry blocks of   rate up to eight blocks of one level ahead    stalled cycles a root block;
-                one child, stops the input for 49 cycles at    of its unit. The bound is stated in the       0.829 at four lanes
-                every root block (about 0.85 beats a cycle).   specification, Throughput.
+                one child, stops the input for 49 cycles at    of its unit. The bound is stated in the       0.829 at four lanes, with the
+                every root block (about 0.85 beats a cycle).   specification, Throughput.                    case's leaf validity
 DR-15 minor     If a word's validity bits were picked beside   The RTL picks each word's eight validity bits ``workload``, ``random``
                 its read data, a block taken at the last       with its read address, at the read. The       (blocks taken back to back)
                 word's read would give that word the next      specification now says so.
@@ -113,7 +113,12 @@ DR-8 passes at three lanes.
 DR-14 stays open. Its stripe runs at 0.833 beats a cycle
 (``short_blocks_beats_per_cycle``), with the input held once at every root
 block, 455 cycles over eight root blocks. The four-lane build
-(``scripts/four_lanes.sh``) runs it at 0.829, with 469 stalled cycles. The
+(``scripts/four_lanes.sh``) runs it at 0.829, with 469 stalled cycles. Both
+figures are for the case's leaf validity, in which each leaf value is null
+with probability 0.1, drawn from the case's seed. At four lanes a
+side-buffer region holds one chunk, so the leaf PRESENT stream sets when the
+side writer and the packer meet, and another leaf validity can give another
+figure. The
 review's 49 cycles assumed that the compactor reads the full leaf block from
 its arrival. In this stripe each level can decide its block only from its
 parent's message for the last word, so the compactor starts later. The

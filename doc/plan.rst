@@ -323,17 +323,26 @@ leaf data (64 output beats for 66 input beats at most) and of the encoded
 streams of ordinary columns. Input whose LENGTH values need wide DIRECT runs
 on every word can stall the input until the side buffer drains.
 
-Each stripe end costs the compactor at least six cycles in which it reads no
-leaf word, from its last read to the next stripe's first block, and more
-while the parent level's end message or the previous stripe's end record is
-outstanding. That record is taken once the packer has sent the previous
-stripe's output. At depth 2 and 3 the beats of the deeper list blocks cover
-this time. At depth 1 only the level-0 beats, the two validity beats of each
-leaf block and the end beat cover it, so one beat a cycle is not promised for
-a run of depth-1 stripes of any length. A run of the shortest stripes takes
-about 13 cycles a stripe at depth 1 or 2 and 17 at depth 3, so a run of
-shorter stripes (the stripe end beat included) is taken below one beat a
-cycle.
+The compactor closes a stripe once it has read the stripe's last leaf word,
+has taken the parent level's end message, and the packer has taken the
+previous stripe's end record. The packer takes that record when it chooses
+the previous stripe's last chunk, six cycles before the chunk's first beat
+leaves while ``m_axis_tready`` is high. The compactor therefore closes a
+stripe at the earliest 12 cycles after the stripe's end beat and about 13
+cycles after it closed the previous stripe. It reads a leaf block only once
+the block is whole, so a stripe whose last leaf block is full closes about
+80 cycles after its end beat. At depth 2 and 3 the beats of the
+deeper list blocks cover this time.
+
+At depth 1 the end of a stripe of b beats, its end beat included, costs the
+input at most 13 - b cycles, and none from 13 beats on, while the first beat
+of the previous stripe's last chunk leaves no later than 17 cycles after
+this stripe's end beat is accepted. When that beat leaves d cycles later
+than this, the stripe end costs at most d cycles, or 13 - b if that is more.
+The cost falls on the beats of the stripes that follow. A run of the
+shortest stripes takes about 13 cycles a stripe at depth 1 or 2 and 17 at
+depth 3, so a run of shorter stripes (the stripe end beat included) is taken
+below one beat a cycle.
 
 A level starts a block only when the block is whole, and it needs 64 cycles
 to read a full block. Behind a short block of the same level, the next block
@@ -567,7 +576,7 @@ RTL freeze
 The RTL was frozen at commit 9f2b5d8, three lanes, with the shared windows
 of the design review's third round. It has changed since only for faults
 shown by failing bench tests, at commit 6bf171a (STATUS and the register
-port's acceptance) at commit 657ab4d (side-buffer regions of one chunk
+port's acceptance), at commit 657ab4d (side-buffer regions of one chunk
 and the side writer's offer) and at commit 6eefcde (a PRESENT encoder
 stopped while its transfer waited for the offer), and that RTL is laid out
 as a new run from synthesis with the same flow and outline. Later RTL changes need a reason

@@ -57,7 +57,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
 | register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database (the RTL before the last mend) before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
-| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 1.000 (empty lists with random nulls), 0.833 on the short-block stripe of DR-14, 0.829 with four lanes (`scripts/four_lanes.sh`): **open** | 25 |
+| throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 1.000 (empty lists with random nulls), 0.833 on the short-block stripe of DR-14 and 0.829 with four lanes (`scripts/four_lanes.sh`), both for the case's leaf validity (10% nulls from its seed): **open** | 25 |
 | size | about 50,000 placed cells | 259,732 synthesized (run 25); 237,860 logic cells against a bar of 150,000 (run 24): **open**; run 23: 262,418 cells in the final database | 24, 25 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
 | core shape | 1.4:1 at 53% | 1.400:1, 370.44 x 264.60 um; 53.60% on the final database | 23 |
@@ -85,8 +85,8 @@ the second review of the plan (design review, DR-9).
 ## RTL freeze
 
 The RTL was frozen at commit 9f2b5d8 and changed since only at commits
-6bf171a and 657ab4d, for the four faults above, each shown by a bench test
-that fails on the frozen RTL. After global
+6bf171a, 657ab4d and 6eefcde, for the five faults above, each shown by a
+bench test that fails on the frozen RTL. After global
 placement the frozen RTL's standard cells and taps take about 35,350 um2, and on the
 routed database of run 11 they took 37,306 um2. The floorplan rules hold the
 placed database to 53 +- 2% in CI, and `utilization` holds the final one to
@@ -228,6 +228,14 @@ figure. Beside it:
   follow a long block closely stop the input. The design review's stripe
   (DR-14) runs at 0.833 beats a cycle in the bench's `rle` run, and at
   0.829 in the four-lane build's, and the miss stands in `signoff/pending`.
+  Both figures are for the case's leaf validity. At four lanes a
+  side-buffer region holds one chunk, so the leaf PRESENT stream sets when
+  the side writer and the packer meet, and another leaf validity can give
+  another figure.
+- The specification (Throughput) bounds what a stripe end costs the input
+  at depth 1. The bound follows from the compactor's end sequence, which
+  waits for the packer to take the previous stripe's end record, and no
+  bench run checks it.
 - `make signoff` has not run from a clean checkout as one command. On this
   machine its stages take about 11 hours: synthesis to global route
   1 h 34 min, detailed routing 2 h 10 min and the final stage 17 min
