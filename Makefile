@@ -43,6 +43,7 @@ STAMPED = $(foreach d,results logs reports objects,$(WORK_HOME)/$(d)/asap7/ncs)
 # stage reads that copy, so the functional SDC, which the copy sources,
 # counts from 1_synth.odb.
 STAGE_INPUTS = \
+	$(RESULTS)/clock_period.txt:flow/flow.sdc \
 	$(RESULTS)/1_1_yosys_canonicalize.rtlil:$(RTL_LIST),flow/synth_canonicalize.tcl,flow/flow.sdc \
 	$(RESULTS)/1_synth.odb:constraints/func.sdc \
 	$(RESULTS)/2_1_floorplan.odb:flow/post_floorplan.tcl,flow/scan_swap.tcl,flow/slvt_limit.tcl \
@@ -169,7 +170,7 @@ stale:
 	oldest=$$(find $(STAMPED) -type f -printf '%T@\n' 2>/dev/null | sort -n | head -1 | cut -d. -f1); \
 	if [ -n "$$oldest" ] && [ $$oldest -le $$newest ]; then \
 		echo "sources dated after results of the same content: results dated anew, in their own order"; \
-		find $(STAMPED) -type f -printf '%T@ %p\n' | sort -n | awk -v t=$$newest \
+		find $(STAMPED) -type f -printf '%T@ %p\n' 2>/dev/null | sort -n | awk -v t=$$newest \
 			'$$1 != last { n++; last = $$1 } { printf "%d.%03d %s\n", t + 1 + int(n / 1000), n % 1000, $$2 }' | \
 		while read -r stamp file; do touch -m -d @$$stamp "$$file"; done; \
 	fi
