@@ -174,11 +174,28 @@ foreach {inst offset} $late {
         }
     }
 }
+# The latest leaves go first, since each tree buffer takes three leaves at
+# most. On run 25, with two and in no order, leaves of about 45 ps took the
+# slots of the four buffers in reach, and three leaves of 108 to 113 ps
+# were left.
+set leaf_order {}
+dict for {leaf_name leaf} $leaves {
+    set latest -1.0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $port_cells [[$iterm getInst] getName]]} {
+            set latest [expr {max($latest, [ncs_pin_arrival [$iterm getInst] CLK] - $mean)}]
+        }
+    }
+    lappend leaf_order $leaf_name $latest
+}
+set leaf_order [lsort -stride 2 -index 1 -real -decreasing $leaf_order]
+
 set dbu [$block getDbUnitsPerMicron]
 set leaf_moves 0
 set repeaters 0
 set leaf_taken [dict create]
-dict for {leaf_name leaf} $leaves {
+foreach {leaf_name order_latest} $leaf_order {
+    set leaf [dict get $leaves $leaf_name]
     set latest -1.0
     set earliest 1.0
     set drives_buffer 0
@@ -211,7 +228,7 @@ dict for {leaf_name leaf} $leaves {
     set chosen ""
     set best [expr {60 * $dbu}]
     foreach buffer $buffers {
-        if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 2)} {
+        if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 3)} {
             continue
         }
         # a repeater added in this loop has no arrival yet
@@ -232,7 +249,7 @@ dict for {leaf_name leaf} $leaves {
     if {$chosen eq ""} {
         set best [expr {250 * $dbu}]
         foreach buffer $buffers {
-            if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 2)} {
+            if {$buffer eq $leaf || ([dict exists $leaf_taken [$buffer getName]] && [dict get $leaf_taken [$buffer getName]] >= 3)} {
                 continue
             }
             if {[catch {ncs_pin_arrival $buffer Y} arrival]} {
