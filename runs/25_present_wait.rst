@@ -161,9 +161,52 @@ in compressed swap) and ended without a violation or an antenna violation:
    [INFO ANT-0002] Found 0 net violations.
    Design area 52568 um^2 54% utilization.
 
-The final stage (fill, extraction, GDS) took 17 minutes, and the timing
-ECO started about 7 h into the session, so the stop is expected to end it.
-Its timing of the routed database was not read. The threshold and buffer
-ECOs, the hand-off views, the sign-off run and the own checks of this RTL
-have not run. ``make signoff`` goes on from the timing ECO if the build
-folder is kept. From commit e33a0f7 the timing ECO routes at 14 threads.
+The final stage (fill, extraction, GDS) took 17 minutes. The session
+stopped in the timing ECO, and the build folder was kept.
+
+Timing ECO
+----------
+
+The next session found every source newer than the results, since the
+checkout had been laid anew, and the stock flow began synthesis again.
+That run was stopped. From commit 8ea772a the Makefile counts the RTL by
+content at the first stage and dates results of unchanged inputs anew in
+their own order, and ``make signoff`` went on from the timing ECO. The ECO
+read the routed database with its extraction and printed before any
+change:
+
+.. code-block:: text
+
+   eco: before slow setup WNS -33.7 ps TNS -4696.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   eco: before fast setup WNS 196.4 ps TNS 0.0 ps, hold WNS -10.2 ps TNS -33.4 ps
+   eco: before failing endpoints 369 setup, 13 hold; worst slew slack -27.8 ps; violations 46 slew, 0 cap
+   eco: 43 port registers late, more than the ECO moves one by one
+
+Its first try moved 11 late leaf buffers of the port registers and left
+three, whose registers came 108 to 113 ps after the mean:
+
+.. code-block:: text
+
+   eco: clkbuf_leaf_266_clk_regs, port registers 45.4 to 46.0 ps, input 2.1 ps, now on clkbuf_2_2_0_clk_regs at -89.5 ps, 152.7 um away through a new repeater
+   eco: clkbuf_leaf_279_clk_regs, port registers 112.8 to 113.0 ps, input 60.9 ps, no tree buffer within reach
+   eco: clkbuf_leaf_281_clk_regs, port registers 108.1 to 108.2 ps, input 57.0 ps, no tree buffer within reach
+   eco: clkbuf_leaf_278_clk_regs, port registers 107.9 to 107.9 ps, input 57.9 ps, no tree buffer within reach
+
+The leaves were taken in no order, and each tree buffer took two at most.
+Leaves of 42 to 48 ps, which the threshold ECO brings under the limit
+alone, had filled the four second-level buffers that lie within reach of
+the east edge. The ECO was stopped before its route. From commit 7fa347d
+it takes the latest leaves first and three to a tree buffer:
+
+.. code-block:: text
+
+   eco: clkbuf_leaf_279_clk_regs, port registers 112.8 to 113.0 ps, input 60.9 ps, now on clkbuf_2_3_0_clk_regs at -85.6 ps, 221.8 um away through a new repeater
+   eco: clkbuf_leaf_281_clk_regs, port registers 108.1 to 108.2 ps, input 57.0 ps, now on clkbuf_2_3_0_clk_regs at -85.6 ps, 190.3 um away through a new repeater
+   eco: clkbuf_leaf_278_clk_regs, port registers 107.9 to 107.9 ps, input 57.9 ps, now on clkbuf_2_0_0_clk_regs at -91.1 ps, 218.1 um away through a new repeater
+   eco: clkbuf_leaf_264_clk_regs, port registers 63.2 to 63.2 ps, input 17.4 ps, no tree buffer within reach
+   eco: clkbuf_leaf_263_clk_regs, port registers 56.2 to 56.3 ps, input 11.9 ps, no tree buffer within reach
+   eco: clkbuf_leaf_248_clk_regs, port registers 54.9 to 54.9 ps, input 10.9 ps, no tree buffer within reach
+   eco: 15 leaf buffers moved on the clock tree, 11 repeaters added
+
+Three leaves of 55 to 63 ps found no buffer within 250 um and are left to
+the threshold ECO, which swaps the leaf and the buffers above it to SLVT.
