@@ -193,8 +193,8 @@ three, whose registers came 108 to 113 ps after the mean:
    eco: clkbuf_leaf_278_clk_regs, port registers 107.9 to 107.9 ps, input 57.9 ps, no tree buffer within reach
 
 The leaves were taken in no order, and each tree buffer took two at most.
-Leaves of 42 to 48 ps, which the threshold ECO brings under the limit
-alone, had filled the four second-level buffers that lie within reach of
+Leaves whose registers lay 42 to 48 ps after the mean, within the 50 ps
+limit, had filled the four second-level buffers that lie within reach of
 the east edge. The ECO was stopped before its route. From commit 7fa347d
 it takes the latest leaves first and three to a tree buffer:
 
