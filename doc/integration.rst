@@ -71,10 +71,10 @@ database, as ``make skew_tolerance`` reports it (``axil_clk`` late takes
 from ``axil_clk`` to ``clk`` setup and ``clk`` to ``axil_clk`` hold, early
 from the other two). The top must deliver ``axil_clk`` within that window
 of ``clk``. It has not yet been measured on the final database of the
-current RTL. On the routed database before the ECOs, with its extraction,
-``axil_clk`` may come 21.0 ps after ``clk`` and 34.0 ps before it at FF
-(24.9 ps and 121.0 ps at SS). The ECOs move clock pins and add hold
-buffers, so these figures are not the window to design to.
+current RTL. On its routed database before the ECOs (run 25), with its
+extraction, ``axil_clk`` may come 17.5 ps after ``clk`` and 36.2 ps before
+it at FF (24.4 ps and 131.2 ps at SS). The ECOs move clock pins and add
+hold buffers, so these figures are not the window to design to.
 The port budgets count from the mean clock arrival at the port
 registers, with the outside shares of the specification: 400 ps each way on
 the input stream, 500 ps on the output stream and 1.0 ns on the register

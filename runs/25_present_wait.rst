@@ -210,3 +210,19 @@ it takes the latest leaves first and three to a tree buffer:
 
 Three leaves of 55 to 63 ps found no buffer within 250 um and are left to
 the threshold ECO, which swaps the leaf and the buffers above it to SLVT.
+
+``scripts/clock_skew_tolerance.tcl`` on the routed database and its
+extraction (the base variant, before the ECOs) gave:
+
+.. code-block:: text
+
+   clock_skew_tolerance: SS axil_clk to clk setup slack 90.7 ps at scan_out[9]
+   clock_skew_tolerance: SS axil_clk to clk hold slack 131.2 ps at u_regs/clear_counters$_SDFF_PP0_/D
+   clock_skew_tolerance: SS clk to axil_clk setup slack 182.3 ps at u_control_reset_sync/stage[0]$_DFF_P_/SI
+   clock_skew_tolerance: SS clk to axil_clk hold slack 24.4 ps at u_regs/s_axil_rdata[30]$_SDFFE_PP0P_/D
+   clock_skew_tolerance: SS (SPEF) axil_clk may arrive 24.4 ps after clk and 131.2 ps before it
+   clock_skew_tolerance: FF axil_clk to clk setup slack 251.2 ps at scan_out[9]
+   clock_skew_tolerance: FF axil_clk to clk hold slack 36.2 ps at u_ingest/u_input/out_data[299]$_DFFE_PP_/D
+   clock_skew_tolerance: FF clk to axil_clk setup slack 323.5 ps at u_control_reset_sync/stage[0]$_DFF_P_/SI
+   clock_skew_tolerance: FF clk to axil_clk hold slack 17.5 ps at u_regs/s_axil_rdata[26]$_SDFFE_PP0P_/D
+   clock_skew_tolerance: FF (SPEF) axil_clk may arrive 17.5 ps after clk and 36.2 ps before it

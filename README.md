@@ -56,7 +56,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | sign-off of the buffer ECO: setup +9.9 ps at SS, +137.3 ps at TT, +186.3 ps at FF; hold +18.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF; both modes: met (run 20: setup +8.7 ps, hold +2.4 ps at FF; run 16: setup -19.9 ps, hold -9.1 ps at FF) | 23 |
-| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 24d's routed database (the RTL before the last mend) before the ECOs `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before it (FF, extracted) | 11, 24 |
+| register clock | 500 MHz | sign-off, extracted: `axil_clk` endpoints met, setup +206.0 ps at SS, hold +9.7 ps at FF; the skew between the pins that the block tolerates (`make skew_tolerance`) is not yet measured on the current RTL's final database; on run 25's routed database before the ECOs `axil_clk` may come 17.5 ps after `clk` and 36.2 ps before it (FF, extracted) | 11, 25 |
 | throughput | 1.0 input beat a cycle | 1.000 (workload), 1.000 (dense nulls), 1.000 (literal PRESENT bytes), 1.000 (empty lists with random nulls), 0.833 on the short-block stripe of DR-14 and 0.829 with four lanes (`scripts/four_lanes.sh`), both for the case's leaf validity (10% nulls from its seed): **open** | 25 |
 | size | about 50,000 placed cells | 259,732 synthesized (run 25); 237,860 logic cells against a bar of 150,000 (run 24): **open**; run 23: 262,418 cells in the final database | 24, 25 |
 | macros | 18 after the rebank | 20 (8 x `fakeram7_64x256`, 12 x `fakeregfile_64x64`) | 11 |
@@ -250,9 +250,9 @@ figure. Beside it:
   was in the timing ECO at the last commit.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
-  current RTL has none yet. On run 24d's routed database (the RTL before
-  the last mend) before the ECOs, extracted, `axil_clk` may come 21.0 ps after `clk` and 34.0 ps before
-  it at FF, and 24.9 ps and 121.0 ps at SS. The window is small at FF in
+  current RTL has none yet. On run 25's routed database before the ECOs,
+  extracted, `axil_clk` may come 17.5 ps after `clk` and 36.2 ps before it
+  at FF, and 24.4 ps and 131.2 ps at SS. The window is small at FF in
   both directions. With 50 ps of pin skew in the constraints, the tree
   stage's hold repair of runs 24a and 24b stalled at -66.6 ps on the
   column base's path into the input skid buffer, so that constraint was
