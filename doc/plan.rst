@@ -326,8 +326,8 @@ on every word can stall the input until the side buffer drains.
 The compactor closes a stripe once it has read the stripe's last leaf word,
 has taken the parent level's end message, and the packer has taken the
 previous stripe's end record. The packer takes that record when it chooses
-the previous stripe's last chunk, six cycles before the chunk's first beat
-leaves while ``m_axis_tready`` is high. The compactor therefore closes a
+the previous stripe's last chunk, at least six cycles before the chunk's
+first beat leaves while ``m_axis_tready`` is high. The compactor therefore closes a
 stripe at the earliest 12 cycles after the stripe's end beat and about 13
 cycles after it closed the previous stripe. It reads a leaf block only once
 the block is whole, so a stripe whose last leaf block is full closes about
