@@ -119,7 +119,8 @@ eco_wire: stale
 	$(MAKE) $(WIRE_RESULTS)/6_final.odb
 
 $(WIRE_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.odb
-	NCS_WIRE_BASE=$(VT_RESULTS) $(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) NUM_CORES=$(ROUTE_CORES) CORNERS='slow typ fast' run \
+	NCS_WIRE_BASE=$(VT_RESULTS) NCS_WIRE_DRC=$(WORK_HOME)/reports/asap7/ncs/$(ECO_VARIANT)/6_eco_route_drc.rpt \
+		$(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) NUM_CORES=$(ROUTE_CORES) CORNERS='slow typ fast' run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=6_eco_wire
 	cp $(VT_RESULTS)/6_final.sdc $(WIRE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) do-6_report do-gds

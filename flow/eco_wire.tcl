@@ -170,6 +170,28 @@ dict for {name net} $rewire {
     }
 }
 puts "eco_wire: $added buffers added, [llength $new_cells] new cells, wires of $rewired nets taken out"
+
+# nets of the last route's own violations
+# The timing ECO's route of every net can end with a few violations (one
+# short on M2 on run 25), and the threshold ECO moves no wire, so those
+# nets are routed again here.
+set drc_nets 0
+set report [open $::env(NCS_WIRE_DRC)]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco_wire: net $name of the last route's violations not found"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr drc_nets
+    }
+}
+close $report
+puts "eco_wire: wires of $drc_nets nets with violations of the last route taken out"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_wire.rpt
 global_connect
 if {[env_var_equals NCS_WIRE_STOP grt]} {
@@ -179,14 +201,14 @@ if {[env_var_equals NCS_WIRE_STOP grt]} {
 
 # detailed route
 # A pin without an access point (DRT-1231) takes its net's wire out, and
-# the route runs again. With no new cell no wire was taken out, and the
-# router is skipped, because its pass over the whole block takes about an
-# hour for nothing.
+# the route runs again. With no new cell and no violation of the last
+# route no wire was taken out, and the router is skipped, because its pass
+# over the whole block takes about an hour for nothing.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_wire_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/6_eco_wire_route.log
 set attempts 0
-while {$added > 0} {
+while {$added > 0 || $drc_nets > 0} {
     utl::teeFileBegin $route_log
     set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
     utl::teeFileEnd
@@ -213,7 +235,7 @@ while {$added > 0} {
 }
 
 # antennas
-if {$added > 0 && [repair_antennas]} {
+if {($added > 0 || $drc_nets > 0) && [repair_antennas]} {
     log_cmd detailed_route {*}$route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_wire_antennas.log
