@@ -226,3 +226,75 @@ extraction (the base variant, before the ECOs) gave:
    clock_skew_tolerance: FF clk to axil_clk setup slack 323.5 ps at u_control_reset_sync/stage[0]$_DFF_P_/SI
    clock_skew_tolerance: FF clk to axil_clk hold slack 17.5 ps at u_regs/s_axil_rdata[26]$_SDFFE_PP0P_/D
    clock_skew_tolerance: FF (SPEF) axil_clk may arrive 17.5 ps after clk and 36.2 ps before it
+
+The ECO's repair then met setup and hold on its own timer:
+
+.. code-block:: text
+
+   eco: port registers after the moves, 34 more than 40 ps from the mean, worst 63.4 ps
+   eco: after slow setup WNS 1.4 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps
+   eco: after fast setup WNS 185.5 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+   eco: 344 cells added, 23 resized; 704 nets changed
+   eco: wires of 259728 nets taken out
+
+Its route of every net at 14 threads took 1 h 55 min (peak 47.4 GB, about
+28 GB of it in compressed swap) and ended its twelve iterations with one
+violation, a short on M2 between two nets of lane 0's PRESENT encoder:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 93671.
+   [INFO DRT-0199]   Number of violations = 10948.
+   [INFO DRT-0199]   Number of violations = 6735.
+   [INFO DRT-0199]   Number of violations = 290.
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   violation type: Short
+        srcs: net:g_present\[0\].u_present/_0654_ net:g_present\[0\].u_present/_0659_
+        bbox = (278.2750, 141.0840) - (278.3300, 141.1020) on Layer M2
+   [INFO ANT-0002] Found 0 net violations.
+
+No later stage routed those nets, so from commit 16e9b41 the buffer ECO
+takes out the wires of every net in that route's violation report and
+routes them with its own nets.
+
+Threshold ECO
+-------------
+
+The threshold ECO read the timing ECO's routed database with its own
+extraction. The timing ECO's timer had been 14.4 ps too kind at SS, which
+the swaps recovered. One port register stayed over the 50 ps limit on its
+timer:
+
+.. code-block:: text
+
+   eco_vt: before slow setup WNS -13.0 ps TNS -219.1 ps, hold WNS 2.0 ps TNS 0.0 ps
+   eco_vt: before fast setup WNS 199.1 ps TNS 0.0 ps, hold WNS -9.0 ps TNS -168.0 ps
+   eco_vt: 17 port registers more than 42 ps after the mean, the latest 85.2 ps
+   eco_vt: 14 clock buffers of port registers more than 42 ps late swapped to SLVT
+   eco_vt: 4 port registers more than 48 ps after the mean, the latest 69.0 ps
+   eco_vt: 2 clock buffers of port registers more than 48 ps late swapped to SLVT
+   eco_vt: 1 port registers more than 50 ps after the mean, the latest 53.7 ps
+   eco_vt: after slow setup WNS 10.8 ps TNS 0.0 ps, hold WNS 16.2 ps TNS 0.0 ps
+   eco_vt: after typ setup WNS 136.6 ps TNS 0.0 ps, hold WNS 9.0 ps TNS 0.0 ps
+   eco_vt: after fast setup WNS 203.2 ps TNS 0.0 ps, hold WNS 0.9 ps TNS 0.0 ps
+   eco_vt: 403 cells swapped
+
+Buffer ECO
+----------
+
+The buffer ECO placed seven buffers on data nets whose loads come near the
+slew limit, found no clock pin over its 75 ps threshold, and took out the
+wires of the seven changed nets and of the two nets of the short:
+
+.. code-block:: text
+
+   eco_wire: before slow setup WNS 11.0 ps, hold WNS 16.2 ps, 0 pins over the slew limit
+   eco_wire: before fast setup WNS 203.4 ps, hold WNS 0.9 ps, 0 pins over the slew limit
+   eco_wire: 7 buffers added, 7 new cells, wires of 7 nets taken out
+   eco_wire: wires of 2 nets with violations of the last route taken out
+   eco_wire: no access to g_length\[2\].u_length/slot\[4\]\[1\]$_DFFE_PP_/SE, routing g_length\[2\].u_length/net38109 again
+
+Its route met one pin without an access point, routed that net again and
+was running at the last commit.
