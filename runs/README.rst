@@ -115,9 +115,17 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            buffers
 25  25_present_wait.rst        global route     -1.3 ps   -7.0 ps   -0.4 ps 0        n/a   274,251 cells, 37,310 um2
                                                                     (FF)
-25  25_present_wait.rst        detailed route   n/a       n/a       n/a     0        0     2 h 10 min at 12 threads;
-                                                                                           52,568 um2 with macros; not
-                                                                                           yet timed
+25  25_present_wait.rst        detailed route   -33.7 ps  -4.70 ns  -10.2   0        0     2 h 10 min at 12 threads;
+                                                                    ps (FF)                52,568 um2 with macros; ECO
+                                                                                           script's timer, flow's
+                                                                                           extraction
+25  25_present_wait.rst        ECO, detailed    -13.0 ps  -219 ps   -9.0 ps n/a      1     344 cells added, every net
+                               route                                (FF)                   routed again in 1 h 55 min;
+                                                                                           one short on M2; threshold
+                                                                                           ECO's timer, own extraction
+25  25_present_wait.rst        threshold ECO    +10.8 ps  0         +0.9 ps n/a      1     403 cells swapped; one port
+                                                                    (FF)                   register 53.7 ps after the
+                                                                                           mean on its timer
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
