@@ -21,8 +21,11 @@ without stripe open, and the register port answered a transfer withdrawn as
 layout of the RTL before the last mend (run 24) routed with no violation
 and needed the ECO chain, as the frozen RTL's did. The current RTL is laid
 out by run 25 ([runs/25_present_wait.rst](runs/25_present_wait.rst)), with
-the same flow and outline, and routes with no violation. Its ECOs, hand-off views
-and sign-off have not yet run.
+the same flow and outline, and routes with no violation. On the threshold
+ECO's timer, with the routed extraction, its ECO database meets setup by
+10.8 ps at SS and hold by 0.9 ps at FF, and one port register lies 53.7 ps
+after the mean, against 50 ps. The buffer ECO, the hand-off views and
+sign-off of this RTL had not ended at the last commit.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -246,8 +249,10 @@ figure. Beside it:
   run goes on from its last finished stage in the next session if the
   build folder is kept. Run 23 ran that way. The build folders of runs 24c
   and 24d were lost between sessions, run 24d after its timing ECO's route.
-  Run 25, on the current RTL, routed with no violation in 2 h 10 min and
-  was in the timing ECO at the last commit.
+  Run 25, on the current RTL, routed with no violation in 2 h 10 min; its
+  timing ECO's route of every net took 1 h 55 min and left one short, which
+  the buffer ECO routes again, and the buffer ECO was routing at the last
+  commit.
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. On run 25's routed database before the ECOs,
