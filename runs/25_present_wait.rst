@@ -296,5 +296,44 @@ wires of the seven changed nets and of the two nets of the short:
    eco_wire: wires of 2 nets with violations of the last route taken out
    eco_wire: no access to g_length\[2\].u_length/slot\[4\]\[1\]$_DFFE_PP_/SE, routing g_length\[2\].u_length/net38109 again
 
-Its route met one pin without an access point, routed that net again and
-was running at the last commit.
+Its route met two pins without an access point, routed each net again,
+and then stopped at 586 violations from its fourth iteration to its last
+(1 h 11 min in all, peak 47.5 GB):
+
+.. code-block:: text
+
+   eco_wire: no access to u_packer/stripe_queue/_646_/SE, routing net38752 again
+   [INFO DRT-0199]   Number of violations = 1028.
+   [INFO DRT-0199]   Number of violations = 733.
+   [INFO DRT-0199]   Number of violations = 731.
+   [INFO DRT-0199]   Number of violations = 586.
+   ...
+   [INFO DRT-0199]   Number of violations = 586.
+
+The report holds 294 metal spacing violations, 172 shorts, 81 end-of-line
+keep-outs and a few cut and via rules, 299 of them on M2, 87 on M6 and 85
+on M1. The shorts that were read lie between the new buffers' nets and
+their neighbours (for example ``g_lane\[2\].u_lane/u_child/net28287``,
+whose 18 loads the ECO put behind a buffer, against ``_0451_``). Run 23's
+buffer ECO routed seven such nets with no violation, so the cause is not
+known yet. The seven buffers answer no slew miss (the timer shows none
+before them), so the next try is the buffer ECO without them, with only
+the short's two nets routed again. The database of this run is therefore
+not a sign-off candidate.
+
+``make signoff`` went on to the ``signoff`` command, the views and the own
+checks on it. At the last commit the groups that had ended were:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 323 s
+
+The timing, clock, electrical, routing and equivalence groups had not
+ended, and the session's end stops them. The routing group must fail on
+this database.

@@ -126,6 +126,10 @@ run record                     stage reached    WNS       TNS       hold    over
 25  25_present_wait.rst        threshold ECO    +10.8 ps  0         +0.9 ps n/a      1     403 cells swapped; one port
                                                                     (FF)                   register 53.7 ps after the
                                                                                            mean on its timer
+25  25_present_wait.rst        buffer ECO       n/a       n/a       n/a     n/a      586   7 buffers and the short's
+                                                                                           nets; route stopped at 586
+                                                                                           violations; not a sign-off
+                                                                                           candidate
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

@@ -24,8 +24,10 @@ out by run 25 ([runs/25_present_wait.rst](runs/25_present_wait.rst)), with
 the same flow and outline, and routes with no violation. On the threshold
 ECO's timer, with the routed extraction, its ECO database meets setup by
 10.8 ps at SS and hold by 0.9 ps at FF, and one port register lies 53.7 ps
-after the mean, against 50 ps. The buffer ECO, the hand-off views and
-sign-off of this RTL had not ended at the last commit.
+after the mean, against 50 ps. The buffer ECO's route of its seven new
+buffers' nets and the timing ECO's one short stopped at 586 violations, so
+that database is not a sign-off candidate, and sign-off of this RTL has
+not ended.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
@@ -250,9 +252,9 @@ figure. Beside it:
   build folder is kept. Run 23 ran that way. The build folders of runs 24c
   and 24d were lost between sessions, run 24d after its timing ECO's route.
   Run 25, on the current RTL, routed with no violation in 2 h 10 min; its
-  timing ECO's route of every net took 1 h 55 min and left one short, which
-  the buffer ECO routes again, and the buffer ECO was routing at the last
-  commit.
+  timing ECO's route of every net took 1 h 55 min and left one short, and
+  the buffer ECO's route, which took that short's nets with its own seven,
+  stopped at 586 violations (runs/25_present_wait.rst).
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. On run 25's routed database before the ECOs,
