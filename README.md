@@ -228,7 +228,9 @@ figure. Beside it:
   verdict therefore follows something other than the logic, most likely
   how it pairs the registers that synthesis recoded or merged, and a later
   database may fail it again with the same logic. `equiv` proves the final
-  netlist equal to the synthesized one.
+  netlist equal to the synthesized one. Run 25's database fails it again
+  (9,893 of 41,878 next states, 110 RTL registers without a partner) while
+  `equiv` and the gate-level bench pass.
 - A level holds three blocks at most, so short blocks of one level that
   follow a long block closely stop the input. The design review's stripe
   (DR-14) runs at 0.833 beats a cycle in the bench's `rle` run, and at
