@@ -356,6 +356,7 @@ About an hour later these had ended as well:
 gate-level bench passes 24 of 24, so the register comparison's failure
 follows its pairing of registers that synthesis recoded, as on the routed
 and tree databases of runs 12 to 15, and not a change of logic. Its points
-were not read further. The timing, clock, electrical, power and routing
-groups had not ended, and the session's end stops them. The routing group
-must fail on this database.
+were not read further. Then slack (36 of 36, setup and hold in both
+modes at every corner), electrical (13 of 13), parasitics, corners and
+power passed. The clock and routing groups had not ended, and the
+session's end stops them. The routing group must fail on this database.
