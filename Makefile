@@ -118,10 +118,21 @@ WIRE_RESULTS  = $(WORK_HOME)/results/asap7/ncs/$(WIRE_VARIANT)
 eco_wire: stale
 	$(MAKE) $(WIRE_RESULTS)/6_final.odb
 
+# The router stops on a pin without an access point (DRT-1231). The
+# session then lists the pin's net and marks a retry, and the next attempt
+# starts anew with that net's wire taken out too. Nets listed before the
+# threshold ECO's database was written are dropped.
+WIRE_ACCESS = $(WIRE_RESULTS)/6_eco_wire_access.txt
 $(WIRE_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.odb
-	NCS_WIRE_BASE=$(VT_RESULTS) NCS_WIRE_DRC=$(WORK_HOME)/reports/asap7/ncs/$(ECO_VARIANT)/6_eco_route_drc.rpt \
-		$(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) NUM_CORES=$(ROUTE_CORES) CORNERS='slow typ fast' run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=6_eco_wire
+	[ $(WIRE_ACCESS) -nt $(VT_RESULTS)/6_final.odb ] || rm -f $(WIRE_ACCESS)
+	for attempt in 1 2 3 4 5 6; do \
+		rm -f $(WIRE_RESULTS)/6_eco_wire_retry; \
+		NCS_WIRE_BASE=$(VT_RESULTS) NCS_WIRE_DRC=$(WORK_HOME)/reports/asap7/ncs/$(ECO_VARIANT)/6_eco_route_drc.rpt \
+			$(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) NUM_CORES=$(ROUTE_CORES) CORNERS='slow typ fast' run \
+			RUN_SCRIPT=$(CURDIR)/flow/eco_wire.tcl RUN_LOG_NAME_STEM=6_eco_wire && break; \
+		[ -e $(WIRE_RESULTS)/6_eco_wire_retry ] && [ $$attempt -lt 6 ] || exit 1; \
+		cp $(WORK_HOME)/logs/asap7/ncs/$(WIRE_VARIANT)/6_eco_wire.log $(WORK_HOME)/logs/asap7/ncs/$(WIRE_VARIANT)/6_eco_wire_attempt$$attempt.log; \
+	done
 	cp $(VT_RESULTS)/6_final.sdc $(WIRE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(WIRE_VARIANT) do-6_report do-gds
 	cp $(WIRE_RESULTS)/6_1_fill.sdc $(WIRE_RESULTS)/6_final.sdc

@@ -130,6 +130,51 @@ foreach net [$block getNets] {
     }
 }
 
+# late port registers
+# A port register still more than 50 ps after the mean at SS gets the
+# lowest buffer of its clock path that is not yet SLVT swapped to its SLVT
+# twin, a pass at a time, which moves no wire. On run 25 the threshold ECO
+# left output_beat at 53.7 ps with its four lowest buffers SLVT, and its
+# fifth, the parent of the east half's leaves, took it to 46.8 ps with the
+# mean 0.2 ps earlier (scratch session of the slow corner).
+source [file join [file dirname [info script]] clock_tree.tcl]
+set port_cells [ncs_port_registers]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set buffers [dict create]
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![dict exists $port_cells [$inst getName]] && ![regexp {reset_sync/stage\\?\[0} [$inst getName]]} {
+            continue
+        }
+        set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+        if {$offset <= 50} {
+            continue
+        }
+        foreach ancestor [ncs_clock_ancestors [$inst findITerm CLK]] {
+            set buffer [lindex $ancestor 0]
+            set master [$buffer getMaster]
+            if {[regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+                set to [[ord::get_db] findMaster ${stem}SL]
+                if {$to ne "NULL" && [$to getWidth] == [$master getWidth] && [$to getHeight] == [$master getHeight]} {
+                    dict set buffers [$buffer getName] [list $buffer $to]
+                    break
+                }
+            }
+        }
+        puts [format "eco_wire: port register %s %.1f ps after the mean" [$inst getName] $offset]
+    }
+    if {![dict size $buffers]} {
+        break
+    }
+    dict for {name entry} $buffers {
+        lassign $entry buffer to
+        puts "eco_wire: clock buffer $name from [[$buffer getMaster] getName] to [$to getName]"
+        $buffer swapMaster $to
+    }
+}
+
 # legalise the new cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -192,6 +237,34 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 puts "eco_wire: wires of $drc_nets nets with violations of the last route taken out"
+
+# nets of pins without access in earlier attempts
+# The router stops on a pin without an access point (DRT-1231), mostly a
+# scan pin of an unchanged flop beside a new cell. A retry in the same
+# session starts from the stopped attempt's partial routes and ended run 25
+# with 586 violations, so each attempt is a new session that routes these
+# nets again from the start.
+set access_file $::env(RESULTS_DIR)/6_eco_wire_access.txt
+set access_nets {}
+if {[file exists $access_file]} {
+    set access [open $access_file]
+    set access_nets [lsort -unique [split [string trim [read $access]] \n]]
+    close $access
+}
+foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco_wire: net $name of an earlier attempt's pin without access not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr drc_nets
+    }
+}
+puts "eco_wire: wires of [llength $access_nets] nets of earlier attempts' pins without access taken out"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_wire.rpt
 global_connect
 if {[env_var_equals NCS_WIRE_STOP grt]} {
@@ -200,37 +273,36 @@ if {[env_var_equals NCS_WIRE_STOP grt]} {
 }
 
 # detailed route
-# A pin without an access point (DRT-1231) takes its net's wire out, and
-# the route runs again. With no new cell and no violation of the last
-# route no wire was taken out, and the router is skipped, because its pass
-# over the whole block takes about an hour for nothing.
+# With no new cell and no violation of the last route no wire was taken
+# out, and the router is skipped, because its pass over the whole block
+# takes about half an hour for nothing.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_wire_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 set route_log $::env(LOG_DIR)/6_eco_wire_route.log
-set attempts 0
-while {$added > 0 || $drc_nets > 0} {
+if {$added > 0 || $drc_nets > 0} {
     utl::teeFileBegin $route_log
     set failed [catch {log_cmd detailed_route {*}$route_arguments} message]
     utl::teeFileEnd
-    if {!$failed} {
-        break
-    }
-    set log [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 5} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        if {[string match PIN/* $pin]} {
-            set net [[$block findBTerm [string range $pin 4 end]] getNet]
-        } else {
-            set net [[$block findITerm $pin] getNet]
+    if {$failed} {
+        set log [open $route_log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            error $message
         }
-        if {[$net getWire] ne "NULL"} {
-            puts "eco_wire: no access to $pin, routing [$net getName] again"
-            odb::dbWire_destroy [$net getWire]
+        set access [open $access_file a]
+        foreach {match pin} $pins {
+            if {[string match PIN/* $pin]} {
+                set net [[$block findBTerm [string range $pin 4 end]] getNet]
+            } else {
+                set net [[$block findITerm $pin] getNet]
+            }
+            puts $access [$net getName]
+            puts "eco_wire: no access to $pin, [$net getName] is routed again in the next attempt"
         }
+        close $access
+        close [open $::env(RESULTS_DIR)/6_eco_wire_retry w]
+        error "eco_wire: DRT-1231, the next attempt starts anew"
     }
 }
 
