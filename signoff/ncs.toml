@@ -53,6 +53,19 @@ what = "unread_input"
 names = ["s_axis_tkeep[0]", "s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]"]
 reason = "the last body beat's length is counted in whole 32-bit words from the top set bit of tkeep, and its first word is always valid"
 
+# recoded pointers and counters
+# Synthesis renames or recodes these small counters and pointers (the
+# queues' write pointers become anonymous registers) and merges the side
+# writer's partial-word bus. The register comparison paired them on some
+# databases and not on others of the same logic.
+[[retimed]]
+registers = ["data_read_address", "side_read_address", "g_lane*.u_lane.split_emit_rank", "g_lane*.u_lane.split_keep_rank",
+             "g_lane*.u_lane.window_busy", "g_lane*.u_lane.window_write", "g_lane*.u_lane.g_decoder.u_requests.write_pointer",
+             "u_compactor.split_emit_rank", "u_compactor.split_keep_rank", "u_compactor.u_words.read_pointer",
+             "u_compactor.window_busy", "u_compactor.window_write", "u_ingest.g_queue*.u_descriptors.read_pointer",
+             "u_packer.issue_final", "u_side_writer.partial_bus", "u_side_writer.stream*.end_queue.count"]
+reason = "synthesis recodes these counters and pointers, and merges the partial-word bus"
+
 # the dense-null run must hold the same rate as the workload
 [[goal]]
 figure = "bench_dense_beats_per_cycle"
