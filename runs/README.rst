@@ -130,6 +130,11 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            nets; route stopped at 586
                                                                                            violations; not a sign-off
                                                                                            candidate
+26  26_wire_retry.rst          buffer ECO       n/a       n/a       n/a     n/a      209   run 25's database again;
+                               (stopped)                                                   port register's clock buffer
+                                                                                           to SLVT; session ended in the
+                                                                                           second iteration at 90%; no
+                                                                                           database
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

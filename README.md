@@ -26,8 +26,13 @@ ECO's timer, with the routed extraction, its ECO database meets setup by
 10.8 ps at SS and hold by 0.9 ps at FF, and one port register lies 53.7 ps
 after the mean, against 50 ps. The buffer ECO's route of its seven new
 buffers' nets and the timing ECO's one short stopped at 586 violations, so
-that database is not a sign-off candidate, and sign-off of this RTL has
-not ended.
+that database is not a sign-off candidate. Run 26 repeated the buffer ECO
+with a new session for each retry and an SLVT clock buffer for the late
+port register, and the session ended in its route, with the build folder
+lost ([runs/26_wire_retry.rst](runs/26_wire_retry.rst)). The last layout
+that finished and passed sign-off is therefore run 23, of the frozen RTL
+(commit 9f2b5d8), and the current RTL is neither laid out to the end nor
+signed off.
 
 The figures below that name run 23 are from `make signoff` on the RTL of
 commit 9f2b5d8, in both modes at every corner, and do not describe the
