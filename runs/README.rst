@@ -135,6 +135,10 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            to SLVT; session ended in the
                                                                                            second iteration at 90%; no
                                                                                            database
+27  27_rebuild.rst             global route     -1.3 ps   -7.0 ps   -0.4 ps 0        n/a   empty build folder; every
+                                                                    (FF)                   figure equal to run 25's up
+                                                                                           to here, each stage about
+                                                                                           twice as long
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed
