@@ -125,8 +125,8 @@ placement, then `signoff run --early` on the placed database, the
 floorplan rules, and the bench at four lanes (`scripts/four_lanes.sh`,
 Verilator on a build copy of the RTL with the top's `LANES` set to 4,
 since the sign-off bench runs the design at its default of three). CI's
-last run of it took 4,632 s from an empty checkout (2,105 s the run before,
-without the four-lane step), so it misses the 20-minute aim. Synthesis alone takes about 10
+last run of it took 1,769 s from an empty checkout, so it misses the
+20-minute aim. Synthesis alone takes about 10
 minutes and the flow to global placement most of the rest. The flow alone:
 
     make synth         # Yosys, hierarchical, slow corner
@@ -156,7 +156,8 @@ threshold ECO and the buffer ECO, the hand-off views, the `signoff` command in b
     make signoff
 
 It keeps every stage that is already built from the same inputs, so a
-clean checkout runs all of them (about 12 hours on this machine's 15 cores)
+clean checkout runs all of them (about 12 hours on 15 cores, and twice that
+on the slower machine of run 27)
 and a stopped run goes on from its last finished stage.
 
 `build/` holds every result and may be a link to a cache folder. Vectors
@@ -248,20 +249,15 @@ figure. Beside it:
   at depth 1. The bound follows from the compactor's end sequence, which
   waits for the packer to take the previous stripe's end record, and no
   bench run checks it.
-- `make signoff` has not run from a clean checkout as one command. On this
-  machine its stages take about 11 hours: synthesis to global route
-  1 h 34 min, detailed routing 2 h 10 min and the final stage 17 min
-  (run 25), the timing ECO about 3 h 30 min with its route of every
-  net (3 h 10 min in run 24d), the threshold ECO about 30 min, the buffer
-  ECO, and the `signoff` command 2 h 44 min to 3 h 10 min, beside which the
-  views and own checks run. That is longer than one working session, so a
-  run goes on from its last finished stage in the next session if the
-  build folder is kept. Run 23 ran that way. The build folders of runs 24c
-  and 24d were lost between sessions, run 24d after its timing ECO's route.
-  Run 25, on the current RTL, routed with no violation in 2 h 10 min; its
-  timing ECO's route of every net took 1 h 55 min and left one short, and
-  the buffer ECO's route, which took that short's nets with its own seven,
-  stopped at 586 violations (runs/25_present_wait.rst).
+- `make signoff` has not run from a clean checkout to its end as one
+  command. On the machine of run 25 its stages take about 11 hours
+  (synthesis to global route 1 h 34 min, detailed routing 2 h 10 min, the
+  final stage 17 min, the timing ECO about 3 h 30 min, the threshold ECO
+  about 30 min, the buffer ECO, and the `signoff` command about 3 hours
+  beside the views and own checks), and run 27's machine took twice as
+  long for each stage. That is longer than one working session, so a run
+  goes on from its last finished stage in the next session when the build
+  folder is kept, and begins again when it is not (runs 24d and 26).
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. On run 25's routed database before the ECOs,
