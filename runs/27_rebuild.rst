@@ -26,3 +26,21 @@ This machine took about twice as long for each stage: global placement
 33 min 41 s (18 min in run 25), the tree stage 56 min (28 min) and the
 global route 1 h 6 min (34 min). Detailed routing began 3 h 8 min after
 the start.
+
+Detailed route
+--------------
+
+The route's first iteration ended with the same count as run 25's and took
+about 1 h 25 min of the 2 h 10 min that run 25's whole route took. Memory
+stood at 46 GB with 12 GB in compressed swap:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 93191.
+       Completing 30% with 69231 violations.
+
+The records were written while the second iteration ran, about 1 h 50 min
+into the route. At this machine's speed the route ends about four hours
+after it began, and the final stage, the three ECOs and the ``signoff``
+command take more than one further session. If the build folder is kept,
+``make signoff`` goes on from the last stage that ended.

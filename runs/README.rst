@@ -139,6 +139,9 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                     (FF)                   figure equal to run 25's up
                                                                                            to here, each stage about
                                                                                            twice as long
+27  27_rebuild.rst             detailed route   n/a       n/a       n/a     0        69231 first iteration 93,191 as in
+                               (running)                                                   run 25; second iteration at
+                                                                                           30% when recorded
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

@@ -29,7 +29,11 @@ buffers' nets and the timing ECO's one short stopped at 586 violations, so
 that database is not a sign-off candidate. Run 26 repeated the buffer ECO
 with a new session for each retry and an SLVT clock buffer for the late
 port register, and the session ended in its route, with the build folder
-lost ([runs/26_wire_retry.rst](runs/26_wire_retry.rst)). The last layout
+lost ([runs/26_wire_retry.rst](runs/26_wire_retry.rst)). Run 27
+rebuilds from an empty build folder on a slower machine, and it repeats
+run 25's figures exactly up to the global route
+([runs/27_rebuild.rst](runs/27_rebuild.rst)); its detailed route was
+running when this was written. The last layout
 that finished and passed sign-off is therefore run 23, of the frozen RTL
 (commit 9f2b5d8), and the current RTL is neither laid out to the end nor
 signed off.
