@@ -44,3 +44,6 @@ into the route. At this machine's speed the route ends about four hours
 after it began, and the final stage, the three ECOs and the ``signoff``
 command take more than one further session. If the build folder is kept,
 ``make signoff`` goes on from the last stage that ended.
+
+The build folder was not kept, so the run ended in its detailed route and
+left no database. Run 28 begins again from an empty build folder.

@@ -140,8 +140,14 @@ run record                     stage reached    WNS       TNS       hold    over
                                                                                            to here, each stage about
                                                                                            twice as long
 27  27_rebuild.rst             detailed route   n/a       n/a       n/a     0        69231 first iteration 93,191 as in
-                               (running)                                                   run 25; second iteration at
+                               (stopped)                                                   run 25; second iteration at
                                                                                            30% when recorded
+28  28_second_rebuild.rst      detailed route   n/a       n/a       n/a     0        0     empty build folder again;
+                                                                                           run 25's counts for four
+                                                                                           iterations, eight in all
+28  28_second_rebuild.rst      timing ECO       +1.4 ps   0         +8.0 ps n/a      n/a   the ECO's own timer before
+                               (routing)                            (FF)                   its route of every net, as in
+                                                                                           run 25
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 
 Hold is the worst hold slack at FF. The DRC column counts the detailed

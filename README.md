@@ -30,10 +30,13 @@ that database is not a sign-off candidate. Run 26 repeated the buffer ECO
 with a new session for each retry and an SLVT clock buffer for the late
 port register, and the session ended in its route, with the build folder
 lost ([runs/26_wire_retry.rst](runs/26_wire_retry.rst)). Run 27
-rebuilds from an empty build folder on a slower machine, and it repeats
-run 25's figures exactly up to the global route
-([runs/27_rebuild.rst](runs/27_rebuild.rst)); its detailed route was
-running when this was written. The last layout
+rebuilt from an empty build folder on a slower machine and repeated run
+25's figures exactly up to the global route, and its build folder was lost
+in the detailed route ([runs/27_rebuild.rst](runs/27_rebuild.rst)). Run 28
+rebuilds from an empty build folder at run 25's speed
+([runs/28_second_rebuild.rst](runs/28_second_rebuild.rst)). It routes
+with no violation, its timing ECO repeats run 25's, and that ECO's route
+of every net was running when this was written. The last layout
 that finished and passed sign-off is therefore run 23, of the frozen RTL
 (commit 9f2b5d8), and the current RTL is neither laid out to the end nor
 signed off.
@@ -91,7 +94,7 @@ ECO, the sign-off by `signoff` 1.6d and the own checks.
 | static IR drop | 3% per rail | sign-off: VDD 2.60% (18.2 mV), VSS 2.36%, fed at the M9 pins (run 11: VDD 3.11%) | 23 |
 | clock tree | port skew 50 ps, clock slew 60 ps | sign-off of the buffer ECO: port registers within 49.2 ps of their mean at SS (39.4 ps at TT, 34.1 ps at FF), none over; `axil_clk` 4.8 ps; worst clock pin 46.0 ps at TT: met (run 20: 68.3 ps, 253 of 1,261 over; 88.5 ps at TT) | 23 |
 | data slew | Liberty's limit (320 ps) | no pin over at any corner, worst 311.4 ps at SS (run 20: 4 pins over at TT and 20 at FF, 337.8 ps) | 23 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the buffer ECO's database of run 23, Liberty at SS and FF, each in a session of its own; that SDC was the flow's, and `make views` now writes each mode's SDC at SS and FF, not yet run | 23 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the buffer ECO's database of run 23, Liberty at SS and FF, each in a session of its own; that SDC was the flow's, and `make views` now writes each mode's SDC at SS and FF, which has run only on run 28's routed database before the ECOs | 23, 28 |
 
 The two extra `fakeram7_64x256` are the compactor's leaf windows, added after
 the second review of the plan (design review, DR-9).
@@ -261,7 +264,7 @@ figure. Beside it:
   beside the views and own checks), and run 27's machine took twice as
   long for each stage. That is longer than one working session, so a run
   goes on from its last finished stage in the next session when the build
-  folder is kept, and begins again when it is not (runs 24d and 26).
+  folder is kept, and begins again when it is not (runs 24d, 26 and 27).
 - The skew between the `clk` and `axil_clk` pins that the block tolerates
   is taken from the inter-clock slack of the final database, and the
   current RTL has none yet. On run 25's routed database before the ECOs,
