@@ -45,7 +45,30 @@ moved on the clock tree and 11 repeaters added:
    eco: 344 cells added, 23 resized; 704 nets changed
    eco: wires of 259728 nets taken out
 
-Its route of every net began 3 h 51 min after the start of the run.
+Its route of every net at 14 threads began 3 h 51 min after the start of
+the run. Two hours later it had repeated run 25's counts and was in its
+last iterations with the one violation that run 25's route left (a short
+on M2 in lane 0's PRESENT encoder, which the buffer ECO routes again):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 93671.
+   [INFO DRT-0199]   Number of violations = 10948.
+   [INFO DRT-0199]   Number of violations = 6735.
+   [INFO DRT-0199]   Number of violations = 290.
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+
+The records were written at that point. The threshold ECO, the buffer
+ECO, the views, the project's own checks and the ``signoff`` command were
+still to run, which at this speed takes about five more hours, more than
+was left of the working session. If the build folder is kept, ``make
+signoff`` goes on from the last stage that ended.
 
 Each mode's SDC on the routed database
 --------------------------------------

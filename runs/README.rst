@@ -145,8 +145,9 @@ run record                     stage reached    WNS       TNS       hold    over
 28  28_second_rebuild.rst      detailed route   n/a       n/a       n/a     0        0     empty build folder again;
                                                                                            run 25's counts for four
                                                                                            iterations, eight in all
-28  28_second_rebuild.rst      timing ECO       +1.4 ps   0         +8.0 ps n/a      n/a   the ECO's own timer before
-                               (routing)                            (FF)                   its route of every net, as in
+28  28_second_rebuild.rst      timing ECO       +1.4 ps   0         +8.0 ps n/a      1     the ECO's own timer before
+                               (routing)                            (FF)                   its route of every net, and
+                                                                                           that route's counts, as in
                                                                                            run 25
 === ========================== ================ ========= ========= ======= ======== ===== ============================
 

@@ -35,8 +35,10 @@ rebuilt from an empty build folder on a slower machine and repeated run
 in the detailed route ([runs/27_rebuild.rst](runs/27_rebuild.rst)). Run 28
 rebuilds from an empty build folder at run 25's speed
 ([runs/28_second_rebuild.rst](runs/28_second_rebuild.rst)). It routes
-with no violation, its timing ECO repeats run 25's, and that ECO's route
-of every net was running when this was written. The last layout
+with no violation, and its timing ECO repeats run 25's figures and its
+route's counts down to the one short that the buffer ECO routes again. The
+threshold ECO, the buffer ECO and sign-off had not run when this was
+written. The last layout
 that finished and passed sign-off is therefore run 23, of the frozen RTL
 (commit 9f2b5d8), and the current RTL is neither laid out to the end nor
 signed off.
